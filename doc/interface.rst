@@ -1,0 +1,187 @@
+=======================
+Ossa-KMB interface
+=======================
+
+``kmb_top`` takes a layer's voxels on a 64-bit stream, returns the kernel map
+on eight credit lanes of 64 bits, and is configured through a
+request/acknowledge register port on its own clock. The function behind the
+ports is given in the Ossa-KMB specification.
+
+Ports
+=====
+
+===============  ===  =====  ======  ==========  ==============================================
+port             dir  width  edge    clock       description
+===============  ===  =====  ======  ==========  ==============================================
+``core_clk``     in   1      west                core clock, 1.176 ns
+``core_rst_n``   in   1      west                core reset, asynchronous, active low
+``vox_valid``    in   1      west    core_clk    a voxel is offered
+``vox_ready``    out  1      west    core_clk    the block takes a voxel
+``vox_data``     in   64     west    core_clk    x [11:0], y [23:12], z [35:24], tag [39:36], zero above
+``vox_last``     in   1      west    core_clk    last voxel of the layer
+``km_valid``     out  8      north   core_clk    an entry on lane i
+``km_data``      out  512    north   core_clk    lane i in bits 64i+63:64i
+``km_credit``    in   8      north   core_clk    one credit returned on lane i
+``km_done``      out  1      north   core_clk    the layer's map is complete
+``reg_clk``      in   1      south               register clock, 10 ns
+``reg_rst_n``    in   1      south               register reset, asynchronous, active low
+``csr_req``      in   1      south   reg_clk     access request
+``csr_ack``      out  1      south   reg_clk     access acknowledge
+``csr_we``       in   1      south   reg_clk     1 for a write
+``csr_addr``     in   8      south   reg_clk     word address
+``csr_wdata``    in   32     south   reg_clk     write data
+``csr_rdata``    out  32     south   reg_clk     read data, valid while ``csr_ack`` is high
+``scan_en``      in   1      south               scan shift enable
+``scan_mode``    in   1      south               test mode
+``scan_in``      in   41     south               chain inputs
+``scan_out``     out  41     south               chain outputs
+===============  ===  =====  ======  ==========  ==============================================
+
+Every input goes straight to a register, and every output comes straight
+from one, so a port's timing is that of one flip-flop and its wire. In the
+``func`` mode ``scan_en`` and ``scan_mode`` are 0.
+
+Voxel stream
+============
+
+A voxel is transferred on each rising edge of ``core_clk`` at which
+``vox_valid`` and ``vox_ready`` are both high. ``vox_data`` and ``vox_last``
+are sampled with it. The sender may offer a voxel at any time and may
+withdraw it. ``vox_ready`` is low while the core is in reset, from the beat
+that carries ``vox_last`` until the layer's clear is complete, and after a
+core reset until the clear that follows it is complete. It may also fall for
+back-pressure while a layer is inserted.
+
+Voxels arrive in Morton order of their scaled coordinates. Beats that break
+the order, repeat a voxel, carry another tag or are misaligned are dropped
+and counted, and never stop the stream. The bits above 39 are ignored.
+
+Kernel map
+==========
+
+Lane ``i`` carries the entries of slice ``i``. An entry is transferred in each
+cycle in which ``km_valid[i]`` is high. There is no ready: each lane holds a
+credit counter, which starts at 8 after a core reset, falls by one for each
+entry sent and rises by one in each cycle in which ``km_credit[i]`` is high.
+A lane sends only while its counter is above zero. The receiver must
+therefore hold at least 8 entries a lane, and must be reset with
+``core_rst_n``. Credits returned while the core is in reset are ignored.
+
+=======  ==========================================
+bits     field
+=======  ==========================================
+63:48    the voxel's own index
+47:32    index of the neighbor at dx = +1
+31:16    index of the neighbor at dx = 0
+15:0     index of the neighbor at dx = -1
+=======  ==========================================
+
+An absent neighbor reads 0xFFFF. Each voxel gives nine consecutive entries on
+its lane, for ``(dy, dz)`` in the order given in the specification, and the
+voxels of a lane follow the slice's enumeration order. Entries of different
+lanes are independent.
+
+``km_done`` is high for one cycle after the last entry of the layer has been
+sent on every lane, and at least one cycle after it. It also pulses for a
+layer whose voxels were all dropped. A core reset in mid-layer ends the layer
+without ``km_done``.
+
+Register port
+=============
+
+An access is a four-phase handshake on ``reg_clk``. The requester drives
+``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``, and holds
+them all steady until ``csr_ack`` rises. The block carries out the access in
+the core domain, then raises ``csr_ack`` with ``csr_rdata``. The requester
+lowers ``csr_req``, and the block lowers ``csr_ack``. A new request may rise
+only after ``csr_ack`` has fallen. An access takes about ten ``reg_clk``
+cycles.
+
+``csr_rdata`` is zero for a write. Reads of unlisted addresses return zero,
+and writes to them and to read-only registers are acknowledged and have no
+effect.
+
+Access and reset
+----------------
+
+================================  ================================================================
+event                             outcome
+================================  ================================================================
+core reset before the core acts   ``csr_ack`` stays low; the access is carried out once the core
+                                  has left reset, then acknowledged
+core reset after the core acted   the write is undone by the reset and carried out again once the
+                                  core has left reset; a read returns a value from after the reset
+core reset while ``csr_ack`` is   ``csr_ack`` stays high until ``csr_req`` falls; the read data
+high                              stay as they were
+register reset                    ``csr_ack`` falls and the access is abandoned; a write that the
+                                  core had carried out stays done
+request in the first cycle after  taken as a new access
+a register reset
+================================  ================================================================
+
+A write that meets a layer in progress takes effect as the register table
+says. A read of a counter returns its value in the core cycle in which the
+request is seen, and a counter incremented in that same cycle shows the
+value before the increment.
+
+Registers
+---------
+
+All registers are 32 bits. Counters count up, wrap at 2^32, and are cleared by
+a core reset and by writing ``CONTROL``.
+
+=======  ===================  ====  =========  ==================================================
+address  name                 type  reset      description
+=======  ===================  ====  =========  ==================================================
+0x00     ``ID``               RO    4B4D4201   block identifier
+0x01     ``CONTROL``          WO    0          bit 0: clear every counter
+0x02     ``STATUS``           RO    see below  phase and layer state
+0x03     ``LANES``            RO    LANES      lookup lanes a slice
+0x04     ``STRIDE``           RW    0          bits 2t+1:2t: shift code of tag t
+0x08     ``BEATS``            RO    0          beats taken on the voxel stream
+0x09     ``NUMBERED``         RO    0          voxels that received an index
+0x0A     ``DROP_TAG``         RO    0          voxels dropped for tag
+0x0B     ``DROP_ALIGN``       RO    0          voxels dropped for align
+0x0C     ``DROP_DUPLICATE``   RO    0          voxels dropped for duplicate
+0x0D     ``DROP_ORDER``       RO    0          voxels dropped for order
+0x0E     ``DROP_WAY``         RO    0          voxels dropped for way
+0x0F     ``DROP_BRICK``       RO    0          voxels dropped for brick
+0x10     ``DROP_INDEX``       RO    0          voxels dropped for index
+0x11     ``BLOCKS_DROPPED``   RO    0          coarse blocks dropped for way
+0x12     ``DISPLACEMENTS``    RO    0          blocks moved by a displacement step
+0x13     ``LAYERS``           RO    0          ``km_done`` pulses
+0x14     ``ENTRIES``          RO    0          entries sent on all lanes
+0x15     ``LAYER_VOXELS``     RO    0          voxels numbered in the last complete layer
+=======  ===================  ====  =========  ==================================================
+
+``STATUS``:
+
+=====  ==========================================================
+bits   field
+=====  ==========================================================
+1:0    phase: 0 insert, 1 drain, 2 walk, 3 clear
+2      a layer is open (its first beat has been taken)
+7:4    the layer's tag
+9:8    the layer's shift
+=====  ==========================================================
+
+A ``STRIDE`` write takes effect at the next layer's first beat. A ``CONTROL``
+write in the cycle in which a counter would count leaves that counter at
+zero.
+
+Shared resources
+================
+
+=============================================  ==================================================
+requests that meet                             outcome
+=============================================  ==================================================
+two voxels in one row                          both numbers land in their slots; the row is written
+                                               once, after the last of them is numbered
+up to eight numbers for one slice in a cycle   all are queued and written in arrival order
+a remote request and the owner's own walk      the request is served first; the walk waits
+requests of several slices to one owner        served in round-robin order; responses may return
+                                               in any order
+a lookup and a fill of the same cache entry    the lookup sees the old row or misses and replays
+credits and a core reset                       see Kernel map
+a register access and a reset                  see Access and reset
+=============================================  ==================================================

@@ -1,0 +1,350 @@
+=====================
+Ossa-KMB specification
+=====================
+
+Ossa-KMB builds the kernel map of one layer of a submanifold sparse
+convolution at a time. The voxels of a layer are inserted into hashed tables
+spread over eight slices. Each slice then walks its own voxels and emits, for
+every voxel, the indices of its active neighbors in the 3x3x3 kernel. The
+block is implemented in ASAP7 as two levels: ``kmb_slice``, hardened once and
+placed eight times, and ``kmb_top``, which holds the intake, distributor,
+sequencer, crossbar, link and register port.
+
+The ports and registers are given in the interface specification
+(Ossa-KMB interface). This document gives the function, the data structures,
+the floorplan and the clocking.
+
+Coordinates and stride
+======================
+
+A voxel carries three 12-bit coordinates ``x``, ``y`` and ``z`` and a 4-bit
+layer tag. The register ``STRIDE`` holds a 2-bit shift code for each of the
+16 tags. Code 0 is stride 1, code 1 stride 2, and codes 2 and 3 stride 4. The
+shift ``k`` of a layer is 0, 1 or 2.
+
+The scaled coordinates are ``xs = x >> k``, ``ys = y >> k`` and
+``zs = z >> k``. A voxel whose coordinates are not all multiples of the stride
+is dropped as misaligned. Because the coordinates are scaled, every neighbor
+lies at an offset of -1, 0 or +1 on each axis. A scaled coordinate is in range
+when it lies between 0 and ``4095 >> k``. A neighbor with any coordinate out
+of range is absent, and its lookup returns 0xFFFF without touching a table.
+
+The Morton code of a voxel interleaves its scaled coordinates, with ``x`` in
+the lowest position: bit ``3i`` is ``xs[i]``, bit ``3i+1`` is ``ys[i]`` and
+bit ``3i+2`` is ``zs[i]``, for a 36-bit code.
+
+Data structures
+===============
+
+Objects
+-------
+
+======================  ===========================  ==========================================
+object                  size in scaled voxels        storage
+======================  ===========================  ==========================================
+row                     2x2x2, 8 indices of 16 bits  one 128-bit word of one brick-store bank
+brick                   4x4x4, 8 rows                two words in each of the four banks
+coarse block            8x8x8, 2x2x2 bricks          one table entry
+======================  ===========================  ==========================================
+
+The fields of a scaled coordinate are named as follows, for each axis
+``a`` in ``x``, ``y`` and ``z``.
+
+=======================  ===================  =====================================
+field                    bits                 meaning
+=======================  ===================  =====================================
+``ca``                   ``as[11:3]``         coarse coordinate, 9 bits
+``ba``                   ``as[2]``            brick within the coarse block
+``ra``                   ``as[1]``            row within the brick
+``sa``                   ``as[0]``            slot within the row
+=======================  ===================  =====================================
+
+The key of a coarse block is ``{cz, cy, cx}`` (27 bits). The brick bit is
+``b = {bz, by, bx}``, the row position ``{rz, ry, rx}`` and the slot
+``{sz, sy, sx}``. Slot ``s`` of a row occupies bits ``16s+15:16s`` of its
+word. Index 0xFFFF marks an empty slot.
+
+Table entry
+-----------
+
+A table entry is one 64-bit word of a table way.
+
+========  ======  ==================================================
+bits      field   meaning
+========  ======  ==================================================
+26:0      key     coarse key
+27        valid   the entry holds a block
+35:28     mask    bit ``b`` is set when brick ``b`` is allocated
+42:36     base    brick-store address of the block's first brick
+63:43     zero    written as zero
+========  ======  ==================================================
+
+The brick-store address of brick ``b`` of a block is ``base`` plus the number
+of mask bits below ``b``. Row ``{rz, ry, rx}`` of the brick at address ``p``
+is word ``{p, rz}`` of bank ``{ry, rx}`` (bank 0 to 3). A slice holds 128
+bricks and 512 table entries, two ways of 256 sets.
+
+Hashes
+------
+
+``rotl8(v, n)`` rotates the 8-bit value ``v`` left by ``n`` bits. ``^`` is
+exclusive or.
+
+The owning slice of a coarse block is
+
+::
+
+   u     = cx[8:1] ^ rotl8(cy[8:1], 3) ^ rotl8(cz[8:1], 6)
+   owner = {cz[0], cy[0], cx[0]} ^ u[2:0] ^ u[5:3] ^ {1'b0, u[7:6]}
+
+so that two blocks that differ by one in a single coarse coordinate with an
+even lower value always belong to different slices.
+
+The set of a key in way 0 and way 1 is
+
+::
+
+   set0 = cx[7:0] ^ rotl8(cy[7:0], 3) ^ rotl8(cz[7:0], 6) ^ {cx[8], cy[8], cz[8], 5'b0}
+   set1 = rotl8(cx[7:0], 4) ^ rotl8(cy[7:0], 7) ^ rotl8(cz[7:0], 1) ^ {5'b0, cz[8], cy[8], cx[8]}
+
+Operation
+=========
+
+A layer passes through four phases: insert, drain, walk and clear. The top
+holds the phase for all slices. ``STATUS`` shows it.
+
+Insert
+------
+
+The first beat accepted on the voxel stream after a clear opens a layer, and
+its tag and the stride of that tag are latched for the layer. ``STRIDE`` may
+be written at any time, and a write takes effect at the next layer. Every
+beat of the layer passes the intake checks in this order, and the first that
+fails drops it:
+
+#. tag: the beat's tag differs from the layer's tag;
+#. align: a coordinate is not a multiple of the stride;
+#. duplicate: the scaled Morton code equals the reference code;
+#. order: the scaled Morton code is lower than the reference code.
+
+The reference code is the highest code that has passed all four checks in
+this layer. A dropped beat never changes it. A beat that passes is hashed to
+its owning slice and sent there through that slice's insert queue, and it
+takes the next place in the reorder buffer.
+
+Each slice keeps the entry of its open coarse block in registers. When a voxel
+belongs to another block, the slice writes the open entry back to its way,
+and one cycle later reads both ways at the new key's sets. A way whose entry
+is valid and holds the key is reused; this happens only after a dropped run
+of the same block. Otherwise the block takes way 0 if its entry there is
+free, else way 1 if free. If both are taken, one displacement step follows:
+the occupant of way 0 moves to its set in way 1 if that entry is free, else
+the occupant of way 1 moves to its set in way 0 if that entry is free, and the
+new block takes the place that was emptied. If neither can move, the whole
+block is dropped, and so is every later voxel of it (reason way). A new
+block's base is the slice's brick pointer.
+
+The first voxel in a brick that is not yet allocated sets its mask bit and
+advances the brick pointer. When the pointer has reached 128, the voxel is
+dropped (reason brick) and the mask is left unchanged. Because the voxels
+arrive in Morton order, every block's bricks are allocated consecutively and
+in ascending order of ``b``.
+
+The slice returns one outcome for each voxel, in its own arrival order:
+accepted, dropped for way, or dropped for brick. An accepted voxel's row
+position and slot enter the slice's number queue, which holds 32 entries,
+as many as the reorder buffer.
+
+Numbering
+---------
+
+The sequencer's reorder buffer holds 32 places in arrival order. A place is
+complete when its outcome has returned, and up to eight complete places
+retire in each cycle, oldest first. The sequencer numbers the accepted
+voxels among them from a 16-bit counter that starts at 0 in each layer. A
+voxel that retires with the counter at 0xFFFF is dropped (reason index), so a
+layer holds at most 65,535 voxels.
+
+Each cycle's retirement is broadcast to every slice as the counter before the
+cycle, the mask of retiring places that receive a number, and for each slice
+the mask of its own places among those that it accepted. A slice pairs its own
+places with its number queue in order and computes each number as the
+counter plus the count of numbered places before it. A place that is the
+slice's own but did not receive a number leaves its slot empty.
+
+Row assembly takes one entry of the number queue a cycle. It keeps one open
+row. An entry in the open row writes its number into its slot. An entry in
+another row first writes the open row to its bank, then opens the new row with
+all slots empty. A row is written once, because all voxels of a row arrive
+together, and the banks have no write mask.
+
+Drain
+-----
+
+Every beat that carries ``vox_last`` enters the reorder buffer as a layer-end
+mark, whether or not the voxel is dropped. The intake accepts no beat after
+it. When the mark retires, every slice empties its number queue, writes its
+open row and its open table entry, and reports itself drained. The walk
+starts in no slice before all eight have drained.
+
+Walk
+----
+
+A slice enumerates its voxels in a fixed order: set 0 to 255; in each set the
+entry of way 0, then way 1; in each entry the bricks in ascending ``b``; in
+each brick the rows in ascending ``{rz, ry, rx}``; in each row the slots in
+ascending ``{sz, sy, sx}`` that hold an index.
+
+Each voxel gives nine kernel-map entries, one for each group
+``g = 3 (dz + 1) + (dy + 1)``, in ascending ``g``. An entry holds, from the
+most significant 16 bits down, the voxel's own index and the indices at
+``dx = +1``, ``0`` and ``-1`` of the neighbor row and column that the group
+names. The entry of group 4 therefore holds the voxel's own index twice.
+
+A lookup is served from one of three places:
+
+* a neighbor outside the coordinate range is absent (0xFFFF);
+* a neighbor in the voxel's own coarse block is read from the local banks,
+  or is absent if its brick is not allocated;
+* any other neighbor is read from the row cache, and a miss fetches the row
+  from the owning slice through the crossbar.
+
+The lanes take the 27 lookups of a voxel in order, ``LANES`` a cycle. With
+three lanes a slice emits one entry a cycle, so on cache hits the block
+sustains eight voxels every nine cycles.
+
+The row cache holds 16 rows with their tags (key, brick and row position). It
+is invalidated when a walk starts and by the clear. A fill replaces the
+entries in turn. A lane that misses stalls its slice's walk until the row
+arrives, and the group is then looked up again. A fetched row of a block or
+brick that the owner does not hold returns with every slot empty.
+
+Each slice serves the requests of every slice, itself included, ahead of its
+own walk: a request reads both table ways at the key's sets, then the bank
+that holds the row, and returns the row. Service never waits on a walk.
+
+Clear
+-----
+
+When every slice has walked all its voxels, every request is answered and
+every entry has left the block, ``km_done`` rises for one cycle and the clear
+starts. Each slice writes zero into every table word and all ones into every
+bank word, in 256 cycles, and invalidates its row cache. The same clear runs
+after every core reset. ``vox_ready`` is low from the end of insertion until
+the clear is complete. A layer whose voxels were all dropped drains, walks
+nothing, pulses ``km_done`` and clears.
+
+Drop reasons and counters
+=========================
+
+=========  ===============================================================
+reason     the voxel is dropped because
+=========  ===============================================================
+tag        its layer tag differs from the layer's
+align      a coordinate is not a multiple of the stride
+duplicate  its scaled code equals the reference code
+order      its scaled code is below the reference code
+way        its block has no free table way after the displacement step
+brick      its brick is new and the brick store is full
+index      it retires with the counter at 0xFFFF
+=========  ===============================================================
+
+Each reason has a 32-bit counter, and further counters count the beats, the
+numbered voxels, the dropped blocks, the displacements, the layers and the
+entries. They are listed in the interface specification.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is
+synchronized in its own clock domain by two flip-flops, and acts
+synchronously inside it. The logic of a domain is in reset from the second
+rising edge of its clock after the reset input falls until the second edge
+after it rises.
+
+A core reset alone clears every core register: the phase, the reorder buffer,
+the queues, the row caches, the counters and the configuration registers,
+which live in the core domain. It returns each lane's credit counter to 8 and
+starts a clear, so ``vox_ready`` rises 256 cycles or so after the reset ends.
+The accelerator's link receiver must be reset with ``core_rst_n``, because the
+credits are otherwise out of step. A register access that meets a core reset
+is not acknowledged until the core has left reset and carried it out.
+
+A register reset alone clears the handshake and leaves the configuration
+registers unchanged. An access that it interrupts is abandoned. A write that
+the core had already carried out stays done.
+
+Clocks and modes
+================
+
+``core_clk`` has a period of 1.176 ns and ``reg_clk`` 10 ns. The two are
+asynchronous. The only crossings are the register handshake (request and
+acknowledge through two-flop synchronizers, with address, write data and read
+data held stable while they are sampled) and the core-in-reset status,
+synchronized into the register domain.
+
+There are two modes. In ``func`` both clocks run. In ``shift`` both clocks run
+at 10 ns, ``scan_en`` and ``scan_mode`` are 1, and every flip-flop but a
+synchronizer's first stage is on a scan chain. Chains stay within one clock
+domain. Each slice has four chains; the top has its own ``core_clk`` chains
+and one ``reg_clk`` chain. Clock gates are the kit's ICG cells with their test
+enable on ``scan_en``.
+
+Slice ports
+===========
+
+``kmb_slice`` is hardened once and placed eight times, so it has no
+parameter that differs between copies and no slice number. Every input is
+registered inside the slice, and every output comes from a register. Every
+link that can be held back uses credits: the sender starts with as many
+credits as the receiver's buffer has entries, spends one a transfer, and
+gets one back for each pulse on the matching ``*_credit`` wire.
+
+======================  ===  =====  ========================================================================
+port                    dir  width  description
+======================  ===  =====  ========================================================================
+``core_clk``            in   1      core clock
+``core_rst_n``          in   1      synchronous reset from the top, active low
+``scan_en``             in   1      scan shift enable
+``scan_in``             in   4      chain inputs
+``scan_out``            out  4      chain outputs
+``ins_valid``           in   1      an insert
+``ins_data``            in   36     scaled coordinates ``{zs, ys, xs}``
+``ins_credit``          out  1      one insert left the 4-entry insert queue
+``out_valid``           out  1      an outcome, in the slice's arrival order
+``out_code``            out  2      0 accepted, 1 dropped for way, 2 dropped for brick
+``num_valid``           in   1      a retirement cycle
+``num_base``            in   16     the counter before this cycle
+``num_mark``            in   8      retiring places that receive a number
+``num_own``             in   8      retiring places of this slice that it accepted
+``num_drain``           in   1      the layer-end mark retired, with or after the last ``num_valid``
+``xq_out_valid``        out  1      a row request
+``xq_out_dest``         out  3      owning slice
+``xq_out_data``         out  35     ``{tag[1:0], key[26:0], b[2:0], row[2:0]}``
+``xq_out_credit``       in   1      the crossbar took a request (buffer of 2)
+``xq_in_valid``         in   1      a request to serve
+``xq_in_src``           in   3      requesting slice
+``xq_in_data``          in   35     as ``xq_out_data``
+``xq_in_credit``        out  1      the slice took a request (buffer of 2)
+``xr_out_valid``        out  1      a response
+``xr_out_dest``         out  3      requesting slice
+``xr_out_data``         out  130    ``{tag[1:0], row[127:0]}``, all ones for a row that is not held
+``xr_out_credit``       in   1      the crossbar took a response (buffer of 2)
+``xr_in_valid``         in   1      a response to this slice's request
+``xr_in_data``          in   130    as ``xr_out_data``
+``xr_in_credit``        out  1      the slice took a response (buffer of 2)
+``ent_valid``           out  1      a kernel-map entry
+``ent_data``            out  64     the entry
+``ent_credit``          in   1      the link took an entry (buffer of 4)
+``cfg_shift``           in   2      the layer's shift ``k``, steady from drain to clear
+``cfg_walk``            in   1      pulse: start the walk
+``cfg_clear``           in   1      pulse: start the clear
+``sts_drained``         out  1      pulse: drain complete
+``sts_walked``          out  1      pulse: every voxel walked, every own request answered, every entry sent
+``sts_cleared``         out  1      pulse: clear complete
+``sts_displaced``       out  1      pulse: one displacement step moved a block
+``sts_block_drop``      out  1      pulse: a block was dropped for way
+======================  ===  =====  ========================================================================
+
+The request tag is the requester's own, and comes back unchanged in the
+response. Responses may return in any order.
