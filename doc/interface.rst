@@ -1,6 +1,6 @@
-=======================
+==================
 Ossa-KMB interface
-=======================
+==================
 
 ``kmb_top`` takes a layer's voxels on a 64-bit stream, returns the kernel map
 on eight credit lanes of 64 bits, and is configured through a

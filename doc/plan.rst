@@ -1,6 +1,6 @@
-=====================
+======================
 Ossa-KMB specification
-=====================
+======================
 
 Ossa-KMB builds the kernel map of one layer of a submanifold sparse
 convolution at a time. The voxels of a layer are inserted into hashed tables
@@ -310,7 +310,7 @@ port                    dir  width  description
 ``scan_out``            out  4      chain outputs
 ``ins_valid``           in   1      an insert
 ``ins_data``            in   36     scaled coordinates ``{zs, ys, xs}``
-``ins_credit``          out  1      one insert left the 4-entry insert queue
+``ins_credit``          out  1      one insert left the 8-entry insert queue
 ``out_valid``           out  1      an outcome, in the slice's arrival order
 ``out_code``            out  2      0 accepted, 1 dropped for way, 2 dropped for brick
 ``num_valid``           in   1      a retirement cycle
@@ -335,7 +335,7 @@ port                    dir  width  description
 ``xr_in_credit``        out  1      the slice took a response (buffer of 2)
 ``ent_valid``           out  1      a kernel-map entry
 ``ent_data``            out  64     the entry
-``ent_credit``          in   1      the link took an entry (buffer of 4)
+``ent_credit``          in   1      the link took an entry (buffer of 8)
 ``cfg_shift``           in   2      the layer's shift ``k``, steady from drain to clear
 ``cfg_walk``            in   1      pulse: start the walk
 ``cfg_clear``           in   1      pulse: start the clear
