@@ -104,9 +104,13 @@ The set of a key in way 0 and way 1 is
 
 ::
 
-   set0 = cx[7:0] ^ rotl8(cy[7:0], 3) ^ rotl8(cz[7:0], 6) ^ {cx[8], cy[8], cz[8], 5'b0}
-   set1 = rotl8(cx[7:0], 4) ^ rotl8(cy[7:0], 7) ^ rotl8(cz[7:0], 1) ^ {5'b0, cz[8], cy[8], cx[8]}
+   set0 = cx[7:0] ^ rotl8(cy[7:0], 3) ^ rotl8(cz[7:0], 6) ^ {cx[8], cy[8], cz[8], 4'b0, cy[0]}
+   set1 = rotl8(cx[7:0], 4) ^ rotl8(cy[7:0], 7) ^ rotl8(cz[7:0], 1) ^ {cx[0], 4'b0, cz[8], cy[8], cx[8]}
 
+Each set hash takes one low key bit twice. Without it every key bit would
+enter the owner and both set hashes once, each hash would have the parity of
+the key, and the blocks of one slice would reach only half the sets of each
+way.
 Operation
 =========
 
@@ -132,9 +136,12 @@ this layer. A dropped beat never changes it. A beat that passes is hashed to
 its owning slice and sent there through that slice's insert queue, and it
 takes the next place in the reorder buffer.
 
-Each slice keeps the entry of its open coarse block in registers. When a voxel
-belongs to another block, the slice writes the open entry back to its way,
-and one cycle later reads both ways at the new key's sets. A way whose entry
+Each slice keeps the entry of its open coarse block in registers, and writes
+it through to its way when the block takes its entry and whenever a brick is
+added, so the table never holds a stale copy. When a voxel belongs to another
+block, the slice reads both ways at the new key's sets, at least one cycle
+after the last write. A block change costs three cycles, and five with a
+displacement step. A way whose entry
 is valid and holds the key is reused; this happens only after a dropped run
 of the same block. Otherwise the block takes way 0 if its entry there is
 free, else way 1 if free. If both are taken, one displacement step follows:
@@ -142,7 +149,9 @@ the occupant of way 0 moves to its set in way 1 if that entry is free, else
 the occupant of way 1 moves to its set in way 0 if that entry is free, and the
 new block takes the place that was emptied. If neither can move, the whole
 block is dropped, and so is every later voxel of it (reason way). A new
-block's base is the slice's brick pointer.
+block's base is the slice's brick pointer. A block takes its entry at its
+first voxel, before the brick check, so a block that arrives with the brick
+store full holds an entry with an empty mask.
 
 The first voxel in a brick that is not yet allocated sets its mask bit and
 advances the brick pointer. When the pointer has reached 128, the voxel is
@@ -153,7 +162,8 @@ in ascending order of ``b``.
 The slice returns one outcome for each voxel, in its own arrival order:
 accepted, dropped for way, or dropped for brick. An accepted voxel's row
 position and slot enter the slice's number queue, which holds 32 entries,
-as many as the reorder buffer.
+as many as the reorder buffer. Insertion stalls while the queue holds 30 or
+more, because numbers reach the slice some cycles after they retire.
 
 Numbering
 ---------
@@ -184,7 +194,7 @@ Drain
 Every beat that carries ``vox_last`` enters the reorder buffer as a layer-end
 mark, whether or not the voxel is dropped. The intake accepts no beat after
 it. When the mark retires, every slice empties its number queue, writes its
-open row and its open table entry, and reports itself drained. The walk
+open row, and reports itself drained. The walk
 starts in no slice before all eight have drained.
 
 Walk
