@@ -47,10 +47,13 @@ Voxel stream
 A voxel is transferred on each rising edge of ``core_clk`` at which
 ``vox_valid`` and ``vox_ready`` are both high. ``vox_data`` and ``vox_last``
 are sampled with it. The sender may offer a voxel at any time and may
-withdraw it. ``vox_ready`` is low while the core is in reset, from the beat
-that carries ``vox_last`` until the layer's clear is complete, and after a
-core reset until the clear that follows it is complete. It may also fall for
-back-pressure while a layer is inserted.
+withdraw it. ``vox_ready`` is low while the core is in reset, from the cycle
+after the beat that carries ``vox_last`` until the layer's clear is complete,
+and after a core reset until the clear that follows it is complete. It may
+also fall for back-pressure while a layer is inserted. Because ``vox_ready``
+comes from a register, a beat can still be taken in the cycle right after the
+``vox_last`` beat. That beat is held in the intake and opens the next layer
+once the clear is complete.
 
 Voxels arrive in Morton order of their scaled coordinates. Beats that break
 the order, repeat a voxel, carry another tag or are misaligned are dropped
@@ -82,7 +85,7 @@ voxels of a lane follow the slice's enumeration order. Entries of different
 lanes are independent.
 
 ``km_done`` is high for one cycle after the last entry of the layer has been
-sent on every lane, and at least one cycle after it. It also pulses for a
+sent on every lane, two cycles after the last of them. It also pulses for a
 layer whose voxels were all dropped. A core reset in mid-layer ends the layer
 without ``km_done``.
 
@@ -118,6 +121,11 @@ register reset                    ``csr_ack`` falls and the access is abandoned;
 request in the first cycle after  taken as a new access
 a register reset
 ================================  ================================================================
+
+The core carries out no access until 32 cycles after its reset ends. A core
+reset that begins less than one ``reg_clk`` cycle before ``csr_ack`` would
+rise can be missed by the acknowledge path. ``csr_ack`` then rises with the
+read data from before the reset, and a write is not repeated.
 
 A write that meets a layer in progress takes effect as the register table
 says. A read of a counter returns its value in the core cycle in which the

@@ -268,9 +268,10 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is
 synchronized in its own clock domain by two flip-flops, and acts
-synchronously inside it. The logic of a domain is in reset from the second
-rising edge of its clock after the reset input falls until the second edge
-after it rises.
+synchronously inside it. The synchronizer's output changes at the second
+rising edge of its clock after the reset input changes, so the domain's
+registers take their reset values at the third edge after the input falls,
+and leave reset at the third edge after it rises.
 
 A core reset alone clears every core register: the phase, the reorder buffer,
 the queues, the row caches, the counters and the configuration registers,
