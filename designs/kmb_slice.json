@@ -1,0 +1,95 @@
+{
+  "top": "kmb_slice",
+  "files": [
+    "rtl/common/kmb_pkg.sv",
+    "rtl/common/kmb_clock_gate.sv",
+    "rtl/common/kmb_reset_sync.sv",
+    "rtl/common/kmb_sram_256x128.sv",
+    "rtl/common/kmb_sram_256x64.sv",
+    "rtl/common/kmb_sync.sv",
+    "rtl/slice/kmb_clear_engine.sv",
+    "rtl/slice/kmb_insert_brick.sv",
+    "rtl/slice/kmb_insert_hash.sv",
+    "rtl/slice/kmb_insert_queue.sv",
+    "rtl/slice/kmb_insert_table.sv",
+    "rtl/slice/kmb_insert_unit.sv",
+    "rtl/slice/kmb_number_queue.sv",
+    "rtl/slice/kmb_request_server.sv",
+    "rtl/slice/kmb_row_assembly.sv",
+    "rtl/slice/kmb_row_cache.sv",
+    "rtl/slice/kmb_slice.sv",
+    "rtl/slice/kmb_slice_memory_mux.sv",
+    "rtl/slice/kmb_walk_assembly.sv",
+    "rtl/slice/kmb_walk_enumerator.sv",
+    "rtl/slice/kmb_walk_issue.sv",
+    "rtl/slice/kmb_walk_miss.sv",
+    "rtl/slice/kmb_walk_unit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kmb_tb",
+    "files": [
+      "rtl/top/kmb_crossbar.sv",
+      "rtl/top/kmb_distributor.sv",
+      "rtl/top/kmb_intake.sv",
+      "rtl/top/kmb_link.sv",
+      "rtl/top/kmb_register_file.sv",
+      "rtl/top/kmb_register_port.sv",
+      "rtl/top/kmb_sequencer.sv",
+      "rtl/top/kmb_top.sv",
+      "tb/kmb_tb_pkg.sv",
+      "tb/kmb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=strides",
+      "+test=drops",
+      "+test=index_full",
+      "+test=collide",
+      "+test=cache",
+      "+test=edges",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/kmb_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kmb_slice.cfg.tcl",
+    "sdc": [
+      "constraints/kmb_slice.func.sdc",
+      "constraints/kmb_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_voxels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,84 @@
+include = "signoff/kmb_top.limits.toml"
+design = "design.json"
+
+[vars]
+slice = "build/flow/kmb_slice"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kmb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kmb_top.shift.sdc"]
+
+# In the functional mode a scan port carries the budget of its chain's clock:
+# chain 40 shifts on reg_clk, chains 0 to 39 on core_clk.
+[[timing.port]]
+name = "scan_*[40]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[macro]]
+name = "kmb_slice"
+lef = "$slice/kmb_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/kmb_slice_SS.lib", typical = "$slice/kmb_slice_TT.lib", fast = "$slice/kmb_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_q*"]
+reason = "the access request stays high until acknowledged and enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.ack_q*", "u_register_file.core_ready_q*"]
+reason = "the acknowledge and the core-ready status enter the register domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_write_q*", "u_register_port.access_address_q*", "u_register_port.access_wdata_q*"]
+reason = "the access fields are held from the request to the acknowledge and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.rdata_q*"]
+reason = "the read data are held while the acknowledge is high and captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each asynchronous reset input is sampled only by its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift each reset input still reaches only the first stage of its synchronizer, whose second stage is on a chain"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
+
+[files]
+synth = "build/flow/kmb_top/1_synth.v"
+def = "build/flow/kmb_top/6_final.def"
+gds = "build/flow/kmb_top/6_final.gds"

@@ -1,0 +1,10 @@
+set utilization 0.54
+set pin_edge bottom
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set grid_pin_layer M6
+set routing_layers M2-M6
+set clock_routing_layers M4-M6
+set scan_clocks {core_clk {0 1 2 3}}
+set scan_enable scan_en
+set scan_exclude {*stage1_q*}

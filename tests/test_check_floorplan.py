@@ -1,0 +1,133 @@
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "floorplan"
+SCRIPT = ROOT / "scripts" / "check_floorplan.py"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+KIT_LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+            "fakeram_256x64.lef", "fakeram_256x128.lef"]
+
+
+def run(def_file, settings, *extra):
+    lefs = [argument for name in KIT_LEFS for argument in ("--lef", str(PLATFORM / name))]
+    lefs += ["--lef", str(CASES / "kmb_slice.lef")]
+    done = subprocess.run([sys.executable, str(SCRIPT), str(def_file), "--settings", str(settings), *lefs, *extra],
+                          capture_output=True, text=True)
+    return done.returncode, done.stdout + done.stderr
+
+
+def failed(output):
+    return set(re.findall(r"^FAIL\s+(\S+)", output, re.M))
+
+
+def variant(tmp_path, name, source, *edits):
+    text = (CASES / source).read_text()
+    for old, new in edits:
+        assert old in text, old
+        text = text.replace(old, new)
+    path = tmp_path / name
+    path.write_text(text)
+    return path
+
+
+def test_kit_views_present():
+    for name in KIT_LEFS:
+        assert (PLATFORM / name).is_file(), f"{PLATFORM / name} is missing, so the floorplan check cannot run"
+
+
+def test_slice_passes():
+    code, output = run(CASES / "kmb_slice.def", CASES / "kmb_slice.cfg.tcl")
+    assert code == 0, output
+    assert "check_floorplan: PASS" in output
+
+
+def test_top_passes():
+    code, output = run(CASES / "kmb_top.def", CASES / "kmb_top.cfg.tcl")
+    assert code == 0, output
+
+
+def test_bad_slice_fails():
+    code, output = run(CASES / "kmb_slice_bad.def", CASES / "kmb_slice.cfg.tcl")
+    assert code == 1, output
+    assert failed(output) == {"pins/side", "macros/orientation", "layers/wires", "chains/stitched"}, output
+
+
+def test_bad_top_fails():
+    code, output = run(CASES / "kmb_top_bad.def", CASES / "kmb_top.cfg.tcl")
+    assert code == 1, output
+    assert failed(output) == {"keepout", "pins/side", "channels", "macros/orientation"}, output
+
+
+def test_slice_utilization_off_target(tmp_path):
+    path = variant(tmp_path, "wide.def", "kmb_slice.def", ("DO 1882 BY 474", "DO 2100 BY 474"))
+    code, output = run(path, CASES / "kmb_slice.cfg.tcl")
+    assert code == 1 and "utilization" in failed(output), output
+
+
+def test_slice_flop_off_chain(tmp_path):
+    path = variant(tmp_path, "loose.def", "kmb_slice.def",
+                   ("( u_walk/out_q_reg SI )", ""))
+    code, output = run(path, CASES / "kmb_slice.cfg.tcl")
+    assert code == 1 and {"chains/stitched", "chains/flops"} <= failed(output), output
+
+
+def test_slice_enable_missing(tmp_path):
+    path = variant(tmp_path, "enable.def", "kmb_slice.def", ("( u_walk/out_q_reg SE )", ""))
+    code, output = run(path, CASES / "kmb_slice.cfg.tcl")
+    assert code == 1 and failed(output) == {"chains/enable"}, output
+
+
+def test_slice_routed_too_high(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text((CASES / "kmb_slice.cfg.tcl").read_text().replace("M2-M6", "M2-M7"))
+    code, output = run(CASES / "kmb_slice.def", settings)
+    assert code == 1 and failed(output) == {"layers/setting"}, output
+
+
+def test_top_mixed_clock_chain(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text((CASES / "kmb_top.cfg.tcl").read_text().replace("38 39}", "38}").replace("reg_clk {40}", "reg_clk {39 40}"))
+    code, output = run(CASES / "kmb_top.def", settings)
+    assert code == 1 and failed(output) == {"chains/stitched"}, output
+
+
+def test_top_supply_in_keepout(tmp_path):
+    path = variant(tmp_path, "strap.def", "kmb_top.def", ("( 100000 2160 ) ( 100000 340000 )", "( 700000 2160 ) ( 700000 340000 )"))
+    code, output = run(path, CASES / "kmb_top.cfg.tcl")
+    assert code == 1 and failed(output) == {"keepout"}, output
+
+
+def test_top_eco_pin_plan(tmp_path):
+    code, output = run(CASES / "kmb_top.def", CASES / "kmb_top.cfg.tcl", "--revision", "eco")
+    assert code == 1 and failed(output) == {"pins/side"}, output
+
+
+@pytest.mark.parametrize("edit", [
+    ("COMPONENTS", "COMPONENT"),
+    ("- TAP_0 TAPCELL_ASAP7_75t_R", "- TAP_0 NOCELL_ASAP7_75t_R"),
+    ("( PIN ins_valid ) + USE SIGNAL ;", "( PIN ins_valid ) + USE SIGNAL + ROUTED M2 ( 1 2 ) NOVIA ;"),
+])
+def test_unreadable_design_fails(tmp_path, edit):
+    path = variant(tmp_path, "broken.def", "kmb_slice.def", edit)
+    code, output = run(path, CASES / "kmb_slice.cfg.tcl")
+    assert code == 2 and "ERROR" in output, output
+
+
+def test_unreadable_settings_fail(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text((CASES / "kmb_slice.cfg.tcl").read_text() + "source other.tcl\n")
+    code, output = run(CASES / "kmb_slice.def", settings)
+    assert code == 2 and "not a plain 'set' command" in output, output
+
+
+def test_missing_setting_fails(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text((CASES / "kmb_slice.cfg.tcl").read_text().replace("set scan_enable scan_en\n", ""))
+    code, output = run(CASES / "kmb_slice.def", settings)
+    assert code == 2 and "scan_enable" in output, output
