@@ -141,14 +141,16 @@ it through to its way when the block takes its entry and whenever a brick is
 added, so the table never holds a stale copy. When a voxel belongs to another
 block, the slice reads both ways at the new key's sets, at least one cycle
 after the last write. A block change costs three cycles, and five with a
-displacement step. A way whose entry
-is valid and holds the key is reused; this happens only after a dropped run
-of the same block. Otherwise the block takes way 0 if its entry there is
-free, else way 1 if free. If both are taken, one displacement step follows:
-the occupant of way 0 moves to its set in way 1 if that entry is free, else
-the occupant of way 1 moves to its set in way 0 if that entry is free, and the
-new block takes the place that was emptied. If neither can move, the whole
-block is dropped, and so is every later voxel of it (reason way). A new
+displacement step. The block takes
+way 0 if its entry there is free, else way 1 if free. If both are taken, one
+displacement step follows: the occupant of way 0 moves to its set in way 1 if
+that entry is free, and the new block takes its place in way 0. Otherwise the
+whole block is dropped, and so is every later voxel of it (reason way).
+
+The occupant of way 1 never needs to move, because a block is placed in way 1
+only when its way-0 entry is taken, and no entry is freed during a layer. A
+block never finds its own key in the table either, because codes that pass
+the intake rise strictly, so a block's voxels reach its slice in one run. A new
 block's base is the slice's brick pointer. A block takes its entry at its
 first voxel, before the brick check, so a block that arrives with the brick
 store full holds an entry with an empty mask.

@@ -175,13 +175,9 @@ class Slice:
         word0 = self.ways[0][first]
         word1 = self.ways[1][second]
 
-        # key already held
-        if entry_valid(word0) and entry_key(word0) == key:
-            self.open_place = (0, first)
-            return
-        if entry_valid(word1) and entry_key(word1) == key:
-            self.open_place = (1, second)
-            return
+        # a block never meets its own key, because accepted codes rise strictly
+        assert not (entry_valid(word0) and entry_key(word0) == key)
+        assert not (entry_valid(word1) and entry_key(word1) == key)
 
         fresh = entry_word(key, 0, self.pointer)
         if not entry_valid(word0):
@@ -208,14 +204,8 @@ class Slice:
             self.blocks += 1
             self.displacements += 1
             return
-        other = self.sets(entry_key(word1))[0]
-        if not entry_valid(self.ways[0][other]):
-            self.ways[0][other] = word1
-            self.ways[1][second] = fresh
-            self.open_place = (1, second)
-            self.blocks += 1
-            self.displacements += 1
-            return
+        # the way-1 occupant found its way-0 set taken, and no entry is freed
+        assert entry_valid(self.ways[0][self.sets(entry_key(word1))[0]])
 
         self.blocks_dropped += 1
         self.open_place = None

@@ -41,8 +41,7 @@ module kmb_insert_table (
   logic [7:0]  open_set_q;
   logic [7:0]  open_mask_q;
   logic [6:0]  open_base_q;
-  logic [42:0] occupant0_q;
-  logic [42:0] occupant1_q;
+  logic [42:0] occupant_q;
   logic [1:0]  ce_q;
   logic        we_q;
   logic [7:0]  addr_q [2];
@@ -54,9 +53,7 @@ module kmb_insert_table (
   logic        entry_write;
   logic [7:0]  next_mask;
   logic [1:0]  entry_valid;
-  logic [1:0]  entry_hit;
-  logic [7:0]  moved_set0;
-  logic [7:0]  moved_set1;
+  logic [7:0]  moved_set;
 
   assign same_block = open_valid_q && open_key_q == head_key;
   assign block_ready = state_q == RUN && head_valid && same_block;
@@ -69,22 +66,14 @@ module kmb_insert_table (
   // table words read one cycle after their request
   assign entry_valid[0] = tbl_rdata[0][27];
   assign entry_valid[1] = tbl_rdata[1][27];
-  assign entry_hit[0] = entry_valid[0] && tbl_rdata[0][26:0] == head_key;
-  assign entry_hit[1] = entry_valid[1] && tbl_rdata[1][26:0] == head_key;
 
-  // other set of each occupant
+  // only the way-0 occupant can move: a block sits in way 1 because its
+  // way-0 set was taken, and no entry is freed during a layer
   kmb_insert_hash #(
     .WAY(1)
-  ) u_hash_occupant0 (
+  ) u_hash_occupant (
     .key(tbl_rdata[0][26:0]),
-    .set(moved_set1)
-  );
-
-  kmb_insert_hash #(
-    .WAY(0)
-  ) u_hash_occupant1 (
-    .key(tbl_rdata[1][26:0]),
-    .set(moved_set0)
+    .set(moved_set)
   );
 
   // block change sequence
@@ -116,11 +105,11 @@ module kmb_insert_table (
           state_q <= LOOKUP;
         end
         LOOKUP: begin
-          if (entry_hit != 2'b00 || entry_valid != 2'b11) begin
+          if (entry_valid != 2'b11) begin
             open_valid_q <= 1'b1;
             state_q <= RUN;
           end else begin
-            ce_q <= 2'b11;
+            ce_q <= 2'b10;
             state_q <= MOVE_READ;
           end
         end
@@ -130,10 +119,9 @@ module kmb_insert_table (
         // move lookup
         default: begin
           ce_q[1] <= !entry_valid[1];
-          ce_q[0] <= entry_valid[1] && !entry_valid[0];
           we_q <= 1'b1;
-          displaced_q <= entry_valid != 2'b11;
-          block_dropped_q <= entry_valid == 2'b11;
+          displaced_q <= !entry_valid[1];
+          block_dropped_q <= entry_valid[1];
           open_valid_q <= 1'b1;
           state_q <= RUN;
         end
@@ -153,43 +141,29 @@ module kmb_insert_table (
       end
     end
     if (state_q == LOOKUP) begin
-      addr_q[0] <= moved_set0;
-      addr_q[1] <= moved_set1;
-      occupant0_q <= tbl_rdata[0][42:0];
-      occupant1_q <= tbl_rdata[1][42:0];
+      addr_q[1] <= moved_set;
+      occupant_q <= tbl_rdata[0][42:0];
     end
     if (state_q == MOVE_LOOKUP) begin
-      wdata_q <= entry_valid[1] ? occupant1_q : occupant0_q;
+      wdata_q <= occupant_q;
     end
   end
 
-  // new, reused or dropped block
+  // new or dropped block
   always_ff @(posedge clk) begin
     if (state_q == LOOKUP) begin
       open_key_q <= head_key;
       open_dropped_q <= 1'b0;
-      open_written_q <= entry_hit != 2'b00;
-      if (entry_hit[0]) begin
-        open_way_q <= 1'b0;
-        open_set_q <= head_set0;
-        open_mask_q <= tbl_rdata[0][35:28];
-        open_base_q <= tbl_rdata[0][42:36];
-      end else if (entry_hit[1]) begin
-        open_way_q <= 1'b1;
-        open_set_q <= head_set1;
-        open_mask_q <= tbl_rdata[1][35:28];
-        open_base_q <= tbl_rdata[1][42:36];
-      end else begin
-        open_way_q <= entry_valid[0];
-        open_set_q <= entry_valid[0] ? head_set1 : head_set0;
-        open_mask_q <= '0;
-        open_base_q <= next_base;
-      end
+      open_written_q <= 1'b0;
+      open_way_q <= entry_valid[0];
+      open_set_q <= entry_valid[0] ? head_set1 : head_set0;
+      open_mask_q <= '0;
+      open_base_q <= next_base;
     end
     if (state_q == MOVE_LOOKUP) begin
-      open_way_q <= entry_valid[1];
-      open_set_q <= entry_valid[1] ? head_set1 : head_set0;
-      open_dropped_q <= entry_valid == 2'b11;
+      open_way_q <= 1'b0;
+      open_set_q <= head_set0;
+      open_dropped_q <= entry_valid[1];
     end
     if (take) begin
       open_mask_q <= next_mask;
