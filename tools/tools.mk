@@ -1,0 +1,13 @@
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)
+
+# $(1) log file
+run_synthesis = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+# $(1) script, $(2) log file
+run_layout = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+
+# $(1) working folder, $(2) netlist, $(3) synthesis stages, $(4) log file
+run_equivalence = tools/equiv.sh $(1) $(2) $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
