@@ -1,0 +1,190 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all FORCE slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow
+.PHONY: $(foreach stage,synth floorplan pdn place abstract equiv,slice-$(stage) top-$(stage))
+
+THREADS ?= 8
+LANES ?=
+
+include tools/tools.mk
+
+all: top
+
+# platform
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# $(1) corner (SS, TT or FF)
+cell_libs = $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export LIB_SS := $(call cell_libs,SS)
+export LIB_TT := $(call cell_libs,TT)
+export LIB_FF := $(call cell_libs,FF)
+
+# summed once a run, and only by the stages that need it
+PLATFORM_SUM = $(eval PLATFORM_SUM := $(shell cat $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(SRAM_LIB) $(LIB_SS) $(LIB_TT) $(LIB_FF) | sha256sum))$(PLATFORM_SUM)
+
+# Flip-flops stay LVT and plain, so that the scan swap finds every one of them.
+# DFFHQx4 has no scan twin, and scan flops come only from the swap.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* \
+  DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+TIE_LOW := TIELOx1_ASAP7_75t_L L
+SDC_HELPERS := /opt/signoff
+
+# levels
+BUILD := build/flow$(if $(LANES),/lanes$(LANES))
+SLICE := $(BUILD)/kmb_slice
+TOP := $(BUILD)/kmb_top
+PACKAGE := $(if $(LANES),$(BUILD)/rtl/kmb_pkg.sv,rtl/common/kmb_pkg.sv)
+COMMON_RTL := $(PACKAGE) $(filter-out rtl/common/kmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL := $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+
+kmb_slice_SOURCES = $(COMMON_RTL) $(SLICE_RTL)
+kmb_slice_BLACKBOXES = none
+kmb_slice_MACRO_LEFS = $(SRAM_LEF)
+kmb_slice_MACRO_LIBS_SS = $(SRAM_LIB)
+kmb_slice_MACRO_LIBS_TT = $(SRAM_LIB)
+kmb_slice_MACRO_LIBS_FF = $(SRAM_LIB)
+kmb_slice_CLOCKS = core_clk
+kmb_slice_CONSTANTS = scan_en
+
+kmb_top_SOURCES = $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
+kmb_top_BLACKBOXES = kmb_slice
+kmb_top_MACRO_LEFS = $(SLICE)/kmb_slice.lef
+kmb_top_MACRO_LIBS_SS = $(SLICE)/kmb_slice_SS.lib
+kmb_top_MACRO_LIBS_TT = $(SLICE)/kmb_slice_TT.lib
+kmb_top_MACRO_LIBS_FF = $(SLICE)/kmb_slice_FF.lib
+kmb_top_CLOCKS = core_clk reg_clk
+kmb_top_CONSTANTS = scan_en scan_mode
+
+SDC_DIR ?= constraints
+sdc_file = $(SDC_DIR)/$(1).$(2).sdc
+sdc_files = $(sort $(wildcard $(SDC_DIR)/$(1).*.sdc) $(call sdc_file,$(1),func) $(call sdc_file,$(1),shift))
+
+# A stage runs again when the content of its inputs changes, not their dates.
+# $(1) files, $(2) settings
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+flow_env = LEVEL=$* RESULTS_DIR=$(BUILD)/$* FLOW_DIR=flow \
+  MACRO_LEFS="$($*_MACRO_LEFS)" MACRO_LIBS="$($*_MACRO_LIBS_SS)" \
+  SDC_FUNC=$(call sdc_file,$*,func) SDC_SHIFT=$(call sdc_file,$*,shift) DONT_USE="$(DONT_USE)"
+
+$(BUILD)/rtl/kmb_pkg.sv: rtl/common/kmb_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int LANES = )[0-9]+;/\1$(LANES);/' $< > $@
+	grep -q 'localparam int LANES = $(LANES);' $@
+
+# synthesis
+$(SLICE)/1_synth.inputs $(TOP)/1_synth.inputs: $(PACKAGE)
+
+$(BUILD)/%/1_synth.inputs: FORCE
+	$(call stamp,$($*_SOURCES) $($*_MACRO_LIBS_SS) $(call sdc_files,$*) tools/synth.tcl tools/tools.mk,\
+	  $(SYNTH_VERSION) $(PLATFORM_SUM) $(THREADS) $(DONT_USE) $($*_BLACKBOXES))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
+	rm -rf $(@D)/1_synth
+	SYNTH_TOP=$* SYNTH_DIR=$(@D)/1_synth THREADS=$(THREADS) \
+	SYNTH_SOURCES="$($*_SOURCES)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LIBS="$($*_MACRO_LIBS_SS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $($*_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" \
+	SYNTH_SDC=$(call sdc_file,$*,func) SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	$(call run_synthesis,$(@D)/1_synth.log)
+	cp $(@D)/1_synth/netlist.v $@
+	cat $(@D)/1_synth/counts.txt
+
+# floorplan and scan swap
+$(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/1_synth.v FORCE
+	$(call stamp,$< $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $(call sdc_files,$*) flow/setup.tcl flow/floorplan.tcl \
+	  flow/scan_swap.tcl flow/$*.cfg.tcl tools/tools.mk,$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
+	$(flow_env) $(call run_layout,flow/floorplan.tcl,$(@D)/2_floorplan.log)
+
+# power grid
+$(BUILD)/%/3_pdn.inputs: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl flow/$*.cfg.tcl tools/tools.mk,$(PNR_VERSION) $(THREADS))
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.inputs
+	$(flow_env) $(call run_layout,flow/pdn.tcl,$(@D)/3_pdn.log)
+
+# placement, scan stitching and the placement checks
+$(BUILD)/%/4_place.inputs: $(BUILD)/%/3_pdn.odb FORCE
+	$(call stamp,$< $(call sdc_files,$*) flow/setup.tcl flow/place.tcl \
+	  flow/scan_stitch.tcl flow/checks.tcl flow/check_mode.tcl flow/$*.cfg.tcl tools/tools.mk $($*_MACRO_LIBS_SS),\
+	  $(PNR_VERSION) $(PLATFORM_SUM) $(THREADS) $(DONT_USE))
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.inputs
+	$(flow_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
+	$(flow_env) MODE=shift MODE_SDC=$(call sdc_file,$*,shift) $(call run_layout,flow/check_mode.tcl,$(@D)/4_place.shift.log)
+
+# equivalence of the placed netlist with the RTL, scan held off
+$(BUILD)/%/equiv.inputs: $(BUILD)/%/4_place.odb FORCE
+	$(call stamp,$(@D)/4_place.v $($*_SOURCES) $($*_MACRO_LIBS_SS) tools/equiv.sh tools/equiv.yaml.in tools/tools.mk,\
+	  $(SYNTH_VERSION) $(EQUIV_VERSION) $(THREADS) $($*_CLOCKS) $($*_CONSTANTS) $($*_BLACKBOXES))
+
+$(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.inputs
+	TOP=$* SOURCES="$($*_SOURCES)" BLACKBOXES="$($*_BLACKBOXES)" THREADS=$(THREADS) \
+	LIBS="$(LIB_SS) $($*_MACRO_LIBS_SS)" CLOCKS="$($*_CLOCKS)" CONSTANTS="$($*_CONSTANTS)" \
+	$(call run_equivalence,$(@D)/equiv,$(@D)/4_place.v,$(@D)/1_synth/stages,$(@D)/equiv.log)
+	tail -n 3 $(@D)/equiv.log > $@
+
+# abstract of the placed slice, one session a corner
+$(SLICE)/abstract.inputs: $(SLICE)/4_place.odb FORCE
+	$(call stamp,$< $(call sdc_files,kmb_slice) flow/setup.tcl flow/abstract.tcl flow/kmb_slice.cfg.tcl \
+	  tools/tools.mk,$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS))
+
+$(SLICE)/kmb_slice.lef: $(SLICE)/abstract.inputs
+	$(foreach corner,SS TT FF,\
+	  LEVEL=kmb_slice RESULTS_DIR=$(SLICE) FLOW_DIR=flow CORNER=$(corner) \
+	  MACRO_LEFS="$(kmb_slice_MACRO_LEFS)" MACRO_LIBS="$(kmb_slice_MACRO_LIBS_$(corner))" \
+	  SDC_FUNC=$(call sdc_file,kmb_slice,func) \
+	  $(call run_layout,flow/abstract.tcl,$(SLICE)/5_abstract_$(corner).log);)
+
+$(SLICE)/kmb_slice_SS.lib $(SLICE)/kmb_slice_TT.lib $(SLICE)/kmb_slice_FF.lib: $(SLICE)/kmb_slice.lef
+
+$(TOP)/1_synth.inputs $(TOP)/2_floorplan.inputs: $(SLICE)/kmb_slice.lef
+
+# targets
+slice: slice-place slice-abstract
+top: top-place
+ci-flow: slice-place slice-equiv
+
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-pdn: $(SLICE)/3_pdn.odb
+slice-place: $(SLICE)/4_place.odb
+slice-equiv: $(SLICE)/equiv.pass
+slice-abstract: $(SLICE)/kmb_slice.lef
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+top-equiv: $(TOP)/equiv.pass
+
+# Each lane count is synthesized in a folder of its own, so the three can run side by side.
+TRIAL_THREADS ?= 2
+lanes-trial: lanes-trial-2 lanes-trial-3 lanes-trial-4
+	grep -H . build/flow/lanes[234]/kmb_slice/1_synth/counts.txt
+
+lanes-trial-2 lanes-trial-3 lanes-trial-4: lanes-trial-%:
+	$(MAKE) LANES=$* THREADS=$(TRIAL_THREADS) slice-synth
+
+clean-flow:
+	rm -rf build/flow/kmb_slice build/flow/kmb_top build/flow/lanes2 build/flow/lanes3 build/flow/lanes4
+
+FORCE:

@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage 4_place
+
+# The driving cell would count into every arc of the view, so the view's
+# constraints leave it out, and the parent's own drivers count instead.
+set source [open $::env(SDC_FUNC)]
+set lines [split [read $source] \n]
+close $source
+set kept {}
+set dropping 0
+foreach line $lines {
+  if { [regexp {^\s*set_driving_cell\M} $line] } { set dropping 1 }
+  if { !$dropping } { lappend kept $line }
+  if { $dropping && ![string match {*\\} $line] } { set dropping 0 }
+}
+set view_sdc $results/5_abstract_$corner.sdc
+set target [open $view_sdc w]
+puts $target [join $kept \n]
+close $target
+read_sdc $view_sdc
+
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
+
+if { $corner eq "SS" } {
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+}

@@ -1,0 +1,89 @@
+set check_failures {}
+
+proc check_failed { text } {
+  lappend ::check_failures $text
+  puts "check failed: $text"
+}
+
+# A constraint that matches nothing only warns, so the warnings of the read count as failures.
+proc read_checked_constraints { sdc } {
+  sta::redirect_string_begin
+  set status [catch { read_sdc $sdc } message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if { $status } { check_failed "$sdc: $message" }
+  foreach line [split $text \n] {
+    if { [regexp {^\[(WARNING|ERROR)} $line] } { check_failed "$sdc: $line" }
+  }
+}
+
+# unconstrained endpoints, unclocked registers, loops and missing port delays
+proc check_constraints {} {
+  sta::redirect_string_begin
+  set status [catch { check_setup -verbose } message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if { $status } { check_failed "check_setup: $message" }
+  foreach line [split $text \n] {
+    if { [string match Warning:* $line] || [string match {\[ERROR*} $line] } { check_failed "check_setup: $line" }
+  }
+}
+
+proc check_macros {} {
+  set block [db_block]
+  set core [$block getCoreArea]
+  set grid [[[::ord::get_db] getTech] getManufacturingGrid]
+  set placed [macros]
+  if { ![llength $placed] } { check_failed "no macros" }
+  foreach inst $placed {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+      check_failed "macro $name is [$inst getPlacementStatus]"
+    }
+    if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+      check_failed "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if { $x % $grid || $y % $grid } { check_failed "macro $name is off the manufacturing grid" }
+    foreach other $placed {
+      if { $other eq $inst } { continue }
+      set other_box [$other getBBox]
+      if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+        check_failed "macro $name overlaps [$other getName]"
+      }
+    }
+  }
+  if { [catch { check_placement -verbose } message] } { check_failed "check_placement: $message" }
+}
+
+proc check_supplies {} {
+  foreach inst [[db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { $type ni {POWER GROUND} } { continue }
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        check_failed "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      } elseif { [$net getSigType] ne $type } {
+        check_failed "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+      }
+    }
+  }
+  foreach net { VDD VSS } {
+    if { [catch { check_power_grid -net $net } message] } { check_failed "power grid $net: $message" }
+  }
+}
+
+# A failed stage keeps its database under another name, for a look, and ends with an error.
+proc finish_checks { stage database } {
+  set report [open $::results/$stage.checks.rpt w]
+  foreach failure $::check_failures { puts $report $failure }
+  puts $report "[llength $::check_failures] failed"
+  close $report
+  if { [llength $::check_failures] } {
+    file rename -force $::results/$database.odb $::results/$database.failed.odb
+    puts "[llength $::check_failures] checks failed, see $::results/$stage.checks.rpt"
+    exit 1
+  }
+}

@@ -1,0 +1,49 @@
+# floorplan
+set upper_row {u_slice0 u_slice1 u_slice2 u_slice3}
+set lower_row {u_slice4 u_slice5 u_slice6 u_slice7}
+set channels {10.0 12.0 10.0}
+set band_height 70.0
+set column_width 65.0
+set edge_margin_x 5.0
+set edge_margin_y 10.0
+set slice_halo_x 6.0
+set slice_halo_y 1.0
+set pll_size 60.0
+set output_bank {u_link.g_lane*.data_q* u_link.g_lane*.valid_q* u_link.done_q*}
+set output_bank_depth 10.0
+set core_reset_sync {u_core_reset_sync.*}
+set reset_region_width 20.0
+
+# ports: west at the band, north over the column, south in the channel after the second lower slice
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical {M5 M7}
+set west_pins {vox_* core_clk core_rst_n}
+set north_pins {km_*}
+set south_pins {csr_* reg_clk reg_rst_n scan_*}
+set south_channel 1
+
+# scan
+set scan_clocks {core_clk {32 33 34 35 36 37 38 39} reg_clk {40}}
+set scan_enable scan_en
+set scan_exclude {*stage1_q*}
+set scan_chain_limit 1100
+
+# power grid
+set grid_pin_layer M9
+set strap_pitch 5.4
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 25.0
+
+# placement
+set port_buffer BUFx4_ASAP7_75t_L
+set place_density 0.5
+set routing_layers M2-M7
+set clock_routing_layers M4-M7

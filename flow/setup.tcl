@@ -1,0 +1,57 @@
+set level $::env(LEVEL)
+set results $::env(RESULTS_DIR)
+set corner SS
+if { [info exists ::env(CORNER)] } { set corner $::env(CORNER) }
+source $::env(FLOW_DIR)/$level.cfg.tcl
+file mkdir $results
+
+proc read_libraries {} {
+  foreach lib [concat $::env(LIB_$::corner) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # the kit gives the power layers no resistance, which stops the drop analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc load_stage { stage } {
+  read_libraries
+  read_db $::results/$stage.odb
+  set_wire_values
+}
+
+proc save_stage { stage } {
+  write_db $::results/$stage.odb
+  write_def $::results/$stage.def
+}
+
+proc db_block {} {
+  return [[[::ord::get_db] getChip] getBlock]
+}
+
+proc microns { dbu } {
+  return [expr { double($dbu) / [[::ord::get_db] getDbuPerMicron] }]
+}
+
+proc dbu { microns } {
+  return [expr { round($microns * [[::ord::get_db] getDbuPerMicron]) }]
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } { lappend found $inst }
+  }
+  return $found
+}
