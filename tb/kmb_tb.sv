@@ -1,0 +1,1154 @@
+module kmb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kmb_tb_pkg::*;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic vox_valid = 1'b0;
+  logic vox_ready;
+  logic [63:0] vox_data = '0;
+  logic vox_last = 1'b0;
+
+  logic [7:0] km_valid;
+  logic [511:0] km_data;
+  logic [7:0] km_credit = '0;
+  logic km_done;
+
+  logic csr_req = 1'b0;
+  logic csr_ack;
+  logic csr_we = 1'b0;
+  logic [7:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic [31:0] csr_rdata;
+
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [40:0] scan_in = '0;
+  logic [40:0] scan_out;
+
+  kmb_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .vox_valid(vox_valid),
+    .vox_ready(vox_ready),
+    .vox_data(vox_data),
+    .vox_last(vox_last),
+    .km_valid(km_valid),
+    .km_data(km_data),
+    .km_credit(km_credit),
+    .km_done(km_done),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_we(csr_we),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  real core_period = 1.176;
+  localparam real REG_PERIOD = 10.0;
+  localparam real REG_DRIVE_DELAY = 2.5;
+  int max_errors = 1;
+  int error_count = 0;
+  longint progress_limit = 20000;
+  longint cycle_limit = 3000000;
+  localparam int CSR_TIMEOUT = 300;
+  int csr_latency = 0;
+
+  // reset and cycle tracking
+  longint core_cycle = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int reg_low_edges = 0;
+  int reg_high_edges = 0;
+  bit core_armed = 1'b0;
+  bit reg_armed = 1'b0;
+  logic csr_req_at_edge = 1'b0;
+
+  // case data
+  string case_name;
+  logic [67:0] beat_mem [MAX_BEATS];
+  logic [32:0] meta_mem [3];
+  logic [32:0] stride_mem [MAX_LAYERS + 1];
+  logic [64:0] expect_mem [16 * MAX_LAYERS + 1];
+  logic [32:0] counter_mem [COUNTERS + 1];
+  int layer_count = 0;
+  int beat_count = 0;
+  int layer_first_beat [MAX_LAYERS + 1];
+  int expect_count [MAX_LAYERS][LANE_COUNT];
+  logic [63:0] expect_signature [MAX_LAYERS][LANE_COUNT];
+
+  // voxel driver, requested by the sequence through drive_serial
+  int drive_from = 0;
+  int drive_to = 0;
+  int drive_layer = 0;
+  int drive_serial = 0;
+  int drive_seen_serial = 0;
+  int drive_ptr = 0;
+  int gap_percent = 0;
+  logic [31:0] vox_random = 32'h1;
+  longint layer_first_cycle [MAX_LAYERS];
+
+  // receiver and link monitor
+  int case_serial = 0;
+  int monitor_seen_serial = 0;
+  int monitor_layer = 0;
+  int armed_layer = -1;
+  int layers_done = 0;
+  int held [LANE_COUNT];
+  int lane_count [LANE_COUNT];
+  logic [63:0] lane_signature [LANE_COUNT];
+  logic [15:0] lane_own [LANE_COUNT];
+  int credit_delay_percent = 0;
+  logic [7:0] credit_hold_mask = '0;
+  logic [7:0] starve_mask = '0;
+  int starve_cycles = 0;
+  int starve_left = 0;
+  bit layer_seen_entry = 1'b0;
+  bit credit_spam = 1'b0;
+  logic [31:0] credit_random = 32'h2;
+  bit km_done_previous = 1'b0;
+  longint layer_done_cycle [MAX_LAYERS];
+
+  // throughput window of the current layer
+  int lanes_with_entries = 0;
+  int lanes_started = 0;
+  longint layer_entries = 0;
+  longint window_base = 0;
+  bit window_open = 1'b0;
+  bit window_closed = 1'b0;
+  longint window_start [MAX_LAYERS];
+  longint window_end [MAX_LAYERS];
+  longint window_entries [MAX_LAYERS];
+  bit window_valid [MAX_LAYERS];
+  realtime window_start_time [MAX_LAYERS];
+  realtime window_end_time [MAX_LAYERS];
+
+  // vox_ready rules
+  int lasts_taken = 0;
+  bit last_grace = 1'b0;
+  int clear_left = 0;
+  logic ready_previous = 1'b0;
+  bit await_reopen = 1'b0;
+  longint layer_reopen_cycle [MAX_LAYERS];
+  longint layer_last_entry_cycle = -1;
+  longint layer_first_entry_cycle = -1;
+  longint layer_last_beat_cycle [MAX_LAYERS];
+
+  // progress watchdog
+  longint last_progress = 0;
+  longint reg_progress = 0;
+
+  // register port checker
+  logic csr_ack_previous = 1'b0;
+  logic [31:0] csr_rdata_previous = '0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    if (error_count >= max_errors) begin
+      $display("BENCH FAIL");
+      $fatal(1, "%s", message);
+    end
+  endfunction
+
+  function automatic bit core_reset_pending();
+    return !core_rst_n || core_high_edges < 2;
+  endfunction
+
+  // edge counters
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (!core_rst_n) begin
+      core_high_edges <= 0;
+      if (core_low_edges < 1000000) core_low_edges <= core_low_edges + 1;
+    end else begin
+      core_low_edges <= 0;
+      if (core_high_edges < 1000000) core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    csr_req_at_edge <= csr_req;
+    if (!reg_rst_n) begin
+      reg_high_edges <= 0;
+      if (reg_low_edges < 1000000) reg_low_edges <= reg_low_edges + 1;
+    end else begin
+      reg_low_edges <= 0;
+      if (reg_high_edges < 1000000) reg_high_edges <= reg_high_edges + 1;
+    end
+  end
+
+  // core-side checks and drivers, away from the rising edge
+  always @(negedge core_clk) begin
+    if (!core_rst_n && core_low_edges >= 3) core_armed = 1'b1;
+    check_unknowns();
+    check_ready();
+    watch_link();
+    drive_voxels();
+    watch_progress();
+  end
+
+  function automatic void check_unknowns();
+    if (!core_armed || (!core_rst_n && core_low_edges < 3)) return;
+    if ($isunknown(vox_ready)) fail("vox_ready is unknown");
+    if ($isunknown(km_valid)) fail("km_valid is unknown");
+    if ($isunknown(km_done)) fail("km_done is unknown");
+  endfunction
+
+  // vox_ready comes from a register, so one more beat may be taken in the
+  // cycle right after a vox_last beat; from the next cycle it stays low
+  // until the layer's clear is complete
+  function automatic void check_ready();
+    bit in_reset;
+    bit after_reset;
+    bit draining;
+    in_reset = (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges < 2);
+    after_reset = core_rst_n && core_high_edges < 2 + CLEAR_GUARD;
+    if (!core_rst_n) begin
+      lasts_taken = layers_done;
+      last_grace = 1'b0;
+      clear_left = 0;
+      await_reopen = 1'b0;
+    end
+    draining = lasts_taken > layers_done && !last_grace;
+    if (vox_ready === 1'b1) begin
+      if (in_reset) fail("vox_ready is high while the core is in reset");
+      else if (after_reset) fail($sformatf("vox_ready rose %0d cycles after the core reset ended, before the clear can have completed", core_high_edges - 2));
+      else if (draining) fail("vox_ready is high after the cycle that follows the vox_last beat, before km_done");
+      else if (clear_left > 0) fail($sformatf("vox_ready rose %0d cycles after km_done, before the clear can have completed", CLEAR_GUARD - clear_left));
+      if (ready_previous !== 1'b1 && await_reopen) begin
+        await_reopen = 1'b0;
+        if (monitor_layer < MAX_LAYERS) layer_reopen_cycle[monitor_layer] = core_cycle;
+      end
+    end
+    last_grace = 1'b0;
+    ready_previous = vox_ready;
+    if (clear_left > 0) clear_left--;
+  endfunction
+
+  function automatic void start_monitor_case();
+    monitor_seen_serial = case_serial;
+    monitor_layer = 0;
+    armed_layer = -1;
+    layers_done = 0;
+    lasts_taken = 0;
+    km_done_previous = 1'b0;
+    for (int layer = 0; layer < MAX_LAYERS; layer++) begin
+      layer_first_cycle[layer] = -1;
+      layer_reopen_cycle[layer] = -1;
+      layer_done_cycle[layer] = -1;
+      window_valid[layer] = 1'b0;
+    end
+    reset_layer_state();
+  endfunction
+
+  function automatic void reset_layer_state();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      lane_count[lane] = 0;
+      lane_signature[lane] = '0;
+      lane_own[lane] = '0;
+    end
+    lanes_started = 0;
+    lanes_with_entries = 0;
+    if (monitor_layer < layer_count) begin
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        if (expect_count[monitor_layer][lane] > 0) lanes_with_entries++;
+      end
+    end
+    layer_entries = 0;
+    layer_last_entry_cycle = -1;
+    layer_first_entry_cycle = -1;
+    window_open = 1'b0;
+    window_closed = 1'b0;
+    layer_seen_entry = 1'b0;
+    starve_left = 0;
+  endfunction
+
+  function automatic void watch_link();
+    logic [7:0] arrived;
+    logic [63:0] entry;
+    int position;
+    longint entries_before;
+
+    if (case_serial != monitor_seen_serial) start_monitor_case();
+
+    // the receiver is reset with core_rst_n, and returns no credit until the core is out of reset
+    if (!core_rst_n) begin
+      for (int lane = 0; lane < LANE_COUNT; lane++) held[lane] = 0;
+      km_credit = credit_spam ? 8'hff : 8'h00;
+      reset_layer_state();
+      if (core_low_edges >= 3 && (km_valid !== '0 || km_done !== 1'b0)) fail("km_valid or km_done is high while the core is in reset");
+      km_done_previous = 1'b0;
+      return;
+    end
+    if (core_high_edges < 2) begin
+      km_credit = '0;
+      if (km_valid !== '0 || km_done !== 1'b0) fail("km_valid or km_done is high while the core is in reset");
+      return;
+    end
+
+    // arrivals, checked against the credits returned in earlier cycles
+    arrived = '0;
+    entries_before = layer_entries;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (km_valid[lane] !== 1'b1) continue;
+      arrived[lane] = 1'b1;
+      entry = km_data[64 * lane +: 64];
+      if (held[lane] >= LINK_CREDITS) fail($sformatf("lane %0d sent an entry with no credit left (%0d entries outstanding in the receiver)", lane, held[lane]));
+      if ($isunknown(entry)) fail($sformatf("lane %0d sent an entry with unknown bits: %h", lane, entry));
+      if (monitor_layer > armed_layer || monitor_layer >= layer_count) begin
+        fail($sformatf("lane %0d sent an entry outside a layer (after km_done of layer %0d)", lane, monitor_layer - 1));
+        continue;
+      end
+      position = lane_count[lane] % ENTRIES_PER_VOXEL;
+      if (position == 0) lane_own[lane] = entry[63:48];
+      if (entry[63:48] == 16'hffff) fail($sformatf("layer %0d lane %0d entry %0d has own index 0xffff", monitor_layer, lane, lane_count[lane]));
+      if (entry[63:48] != lane_own[lane]) fail($sformatf("layer %0d lane %0d entry %0d: own index %h changed within a voxel (was %h)", monitor_layer, lane, lane_count[lane], entry[63:48], lane_own[lane]));
+      if (position == 4 && entry[31:16] != entry[63:48]) fail($sformatf("layer %0d lane %0d entry %0d: group 4 holds %h at dx = 0, not the own index %h", monitor_layer, lane, lane_count[lane], entry[31:16], entry[63:48]));
+      lane_signature[lane] = signature_next(lane_signature[lane], entry);
+      lane_count[lane]++;
+      layer_entries++;
+      layer_last_entry_cycle = core_cycle;
+      if (layer_first_entry_cycle < 0) layer_first_entry_cycle = core_cycle;
+      last_progress = core_cycle;
+      if (lane_count[lane] > expect_count[monitor_layer][lane]) fail($sformatf("layer %0d lane %0d sent more than the %0d entries expected", monitor_layer, lane, expect_count[monitor_layer][lane]));
+      if (lane_count[lane] == 1) lanes_started++;
+    end
+
+    // throughput window: every lane that has entries in the layer is sending
+    if (arrived != '0 && monitor_layer <= armed_layer && monitor_layer < layer_count) begin
+      if (!layer_seen_entry) begin
+        layer_seen_entry = 1'b1;
+        if (monitor_layer == 0) starve_left = starve_cycles;
+      end
+      if (!window_open && !window_closed && lanes_started == lanes_with_entries) begin
+        window_open = 1'b1;
+        window_start[monitor_layer] = core_cycle;
+        window_start_time[monitor_layer] = $realtime;
+        window_base = entries_before;
+      end
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        if (arrived[lane] && !window_closed && lane_count[lane] == expect_count[monitor_layer][lane]) begin
+          window_closed = 1'b1;
+          window_valid[monitor_layer] = window_open;
+          window_end[monitor_layer] = core_cycle;
+          window_end_time[monitor_layer] = $realtime;
+          window_entries[monitor_layer] = layer_entries - window_base;
+        end
+      end
+    end
+
+    // credits for entries received in earlier cycles
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      bit give;
+      give = held[lane] > 0 && !credit_hold_mask[lane] && !(starve_left > 0 && starve_mask[lane]);
+      if (give && credit_delay_percent > 0) begin
+        credit_random = random_next(credit_random);
+        give = (credit_random % 100) >= credit_delay_percent;
+      end
+      km_credit[lane] = give;
+      if (give) held[lane]--;
+    end
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (arrived[lane]) held[lane]++;
+    end
+    if (starve_left > 0) starve_left--;
+
+    // layer end
+    if (km_done === 1'b1) begin
+      if (km_done_previous) fail("km_done was high for more than one cycle");
+      else if (arrived != '0) fail($sformatf("km_done came in the same cycle as an entry of layer %0d", monitor_layer));
+      else if (monitor_layer > armed_layer || monitor_layer >= layer_count) fail($sformatf("km_done came with no layer in progress (after km_done of layer %0d)", monitor_layer - 1));
+      else begin
+        if (layer_last_entry_cycle >= 0 && core_cycle < layer_last_entry_cycle + 2) fail($sformatf("km_done of layer %0d came %0d cycles after its last entry, not 2 or more", monitor_layer, core_cycle - layer_last_entry_cycle));
+        finish_layer();
+      end
+      clear_left = CLEAR_GUARD - 1;
+      await_reopen = 1'b1;
+    end
+    km_done_previous = km_done === 1'b1;
+  endfunction
+
+  function automatic void finish_layer();
+    int mismatches;
+    mismatches = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (lane_count[lane] != expect_count[monitor_layer][lane] || lane_signature[lane] != expect_signature[monitor_layer][lane]) begin
+        mismatches++;
+        $display("MISMATCH case %s layer %0d lane %0d: %0d entries, signature %h; expected %0d entries, signature %h",
+                 case_name, monitor_layer, lane, lane_count[lane], lane_signature[lane],
+                 expect_count[monitor_layer][lane], expect_signature[monitor_layer][lane]);
+      end
+    end
+    if (mismatches > 0) fail($sformatf("case %s layer %0d: %0d lanes differ from the reference at km_done", case_name, monitor_layer, mismatches));
+    if (!window_closed) window_valid[monitor_layer] = 1'b0;
+    layer_done_cycle[monitor_layer] = core_cycle;
+    $display("layer %0d of %s: beats in cycles %0d to %0d, intake open from cycle %0d, entries in cycles %0d to %0d, km_done in cycle %0d",
+             monitor_layer, case_name, layer_first_cycle[monitor_layer], layer_last_beat_cycle[monitor_layer],
+             layer_start_cycle(monitor_layer), layer_first_entry_cycle, layer_last_entry_cycle, core_cycle);
+    last_progress = core_cycle;
+    layers_done++;
+    monitor_layer++;
+    reset_layer_state();
+  endfunction
+
+  function automatic void drive_voxels();
+    bit offer;
+    if (drive_serial != drive_seen_serial) begin
+      drive_seen_serial = drive_serial;
+      drive_ptr = drive_from;
+      armed_layer = drive_layer;
+    end
+    offer = 1'b0;
+    if (drive_ptr < drive_to) begin
+      if (gap_percent > 0) begin
+        vox_random = random_next(vox_random);
+        offer = (vox_random % 100) >= gap_percent;
+      end else begin
+        offer = 1'b1;
+      end
+    end
+    if (offer) begin
+      vox_valid = 1'b1;
+      vox_data = beat_mem[drive_ptr][63:0];
+      vox_last = beat_mem[drive_ptr][64];
+
+      // a beat taken before the reset has acted is lost with the layer, so
+      // the pointer only moves once the core is out of reset
+      if (vox_ready === 1'b1 && !core_reset_pending()) begin
+        if (drive_ptr == layer_first_beat[drive_layer]) layer_first_cycle[drive_layer] = core_cycle;
+        if (vox_last) begin
+          layer_last_beat_cycle[drive_layer] = core_cycle;
+          lasts_taken++;
+          last_grace = 1'b1;
+        end
+        drive_ptr++;
+        last_progress = core_cycle;
+      end
+    end else begin
+      vox_random = random_next(vox_random);
+      vox_valid = 1'b0;
+      vox_data = {vox_random, random_next(vox_random)};
+      vox_last = vox_random[7];
+    end
+  endfunction
+
+  function automatic void watch_progress();
+    longint latest;
+    latest = last_progress > reg_progress ? last_progress : reg_progress;
+    if (core_cycle - latest > progress_limit) begin
+      dump_state();
+      fail($sformatf("no beat, entry, km_done or register acknowledge for %0d cycles", progress_limit));
+      last_progress = core_cycle;
+    end
+    if (core_cycle > cycle_limit) begin
+      dump_state();
+      fail($sformatf("watchdog: the run exceeded %0d cycles", cycle_limit));
+      cycle_limit = cycle_limit * 2;
+    end
+  endfunction
+
+  function automatic void dump_state();
+    $display("STATE case %s: beat %0d of range %0d..%0d (layer %0d), vox_ready %b, layer %0d collecting, %0d layers done",
+             case_name, drive_ptr, drive_from, drive_to, drive_layer, vox_ready, monitor_layer, layers_done);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      $display("STATE lane %0d: %0d of %0d entries, %0d outstanding",
+               lane, lane_count[lane], monitor_layer < layer_count ? expect_count[monitor_layer][lane] : 0, held[lane]);
+    end
+  endfunction
+
+  // register port checker, away from the rising edge of reg_clk
+  always @(negedge reg_clk) begin
+    bit quiet;
+    bit resetting;
+    if (!reg_rst_n && reg_low_edges >= 3) reg_armed = 1'b1;
+    quiet = (!reg_rst_n && reg_low_edges >= 3) || (reg_rst_n && reg_high_edges < 2);
+    resetting = !reg_rst_n || reg_high_edges < 2;
+    if (reg_armed) begin
+      if ($isunknown(csr_ack)) fail("csr_ack is unknown");
+      if (quiet && csr_ack === 1'b1) fail("csr_ack is high while the register port is in reset");
+      if (!resetting) begin
+        if (csr_ack === 1'b1 && csr_ack_previous !== 1'b1 && csr_req_at_edge !== 1'b1) fail("csr_ack rose while csr_req was low");
+        if (csr_ack === 1'b0 && csr_ack_previous === 1'b1 && csr_req_at_edge === 1'b1) fail("csr_ack fell while csr_req was still high");
+        if (csr_ack === 1'b1 && $isunknown(csr_rdata)) fail("csr_rdata is unknown while csr_ack is high");
+        if (csr_ack === 1'b1 && csr_ack_previous === 1'b1 && csr_rdata !== csr_rdata_previous) fail($sformatf("csr_rdata changed from %h to %h while csr_ack was high", csr_rdata_previous, csr_rdata));
+      end
+      if (csr_ack === 1'b1 && csr_ack_previous !== 1'b1) reg_progress = core_cycle;
+    end
+    csr_ack_previous = csr_ack;
+    csr_rdata_previous = csr_rdata;
+  end
+
+  // sequence steps
+  task automatic core_step(int cycles = 1);
+    repeat (cycles) @(posedge core_clk);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic reg_step(int cycles = 1);
+    repeat (cycles) @(posedge reg_clk);
+    #(REG_DRIVE_DELAY);
+  endtask
+
+  task automatic core_reset_assert();
+    core_step();
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    core_step();
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse();
+    reg_step();
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    csr_we = 1'b0;
+    reg_step(4);
+    reg_rst_n = 1'b1;
+
+    // two edges later the port is out of reset, so the next drive point is
+    // the first cycle after the reset ends
+    reg_step(2);
+  endtask
+
+  task automatic wait_ready(string what);
+    int waited;
+    waited = 0;
+    while (vox_ready !== 1'b1) begin
+      core_step();
+      waited++;
+      if (waited > 5000) fail($sformatf("vox_ready did not rise within 5000 cycles %s", what));
+    end
+  endtask
+
+  // register access, split so that resets can meet it at each step
+  task automatic csr_start_now(logic write, logic [7:0] address, logic [31:0] data);
+    if (csr_ack !== 1'b0) fail("a register access was started while csr_ack was still high");
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = data;
+    csr_req = 1'b1;
+  endtask
+
+  task automatic csr_start(logic write, logic [7:0] address, logic [31:0] data);
+    int waited;
+    waited = 0;
+    reg_step();
+    while (csr_ack !== 1'b0) begin
+      reg_step();
+      waited++;
+      if (waited > CSR_TIMEOUT) fail("csr_ack stayed high before a new access");
+    end
+    csr_start_now(write, address, data);
+  endtask
+
+  task automatic csr_wait_ack(output logic [31:0] data);
+    int waited;
+    int steps;
+    waited = 0;
+    steps = 0;
+    forever begin
+      reg_step();
+      steps++;
+      if (csr_ack === 1'b1) begin
+        csr_latency = steps;
+        break;
+      end
+      if (core_rst_n && reg_rst_n) waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail($sformatf("no csr_ack within %0d reg_clk cycles for the access to 0x%02h", CSR_TIMEOUT, csr_addr));
+        break;
+      end
+    end
+    data = csr_rdata;
+    if (csr_we && csr_rdata !== 32'h0) fail($sformatf("csr_rdata is %h for a write to 0x%02h, not zero", csr_rdata, csr_addr));
+  endtask
+
+  task automatic csr_finish();
+    int waited;
+    waited = 0;
+    csr_req = 1'b0;
+    forever begin
+      reg_step();
+      if (csr_ack === 1'b0) break;
+      if (core_rst_n && reg_rst_n) waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail("csr_ack did not fall after csr_req fell");
+        break;
+      end
+    end
+  endtask
+
+  // the core carries out no access until 32 cycles after its reset ends
+  function automatic void check_ack_after_reset();
+    if (!core_rst_n || core_high_edges < 2 + ACCESS_HOLDOFF) fail($sformatf("csr_ack was high %0d core cycles after the core reset ended, before the core can have carried out the access", core_high_edges - 2));
+  endfunction
+
+  task automatic csr_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    csr_start(1'b1, address, data);
+    csr_wait_ack(ignored);
+    csr_finish();
+  endtask
+
+  task automatic csr_read(logic [7:0] address, output logic [31:0] data);
+    csr_start(1'b0, address, '0);
+    csr_wait_ack(data);
+    csr_finish();
+  endtask
+
+  task automatic csr_expect(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    csr_read(address, data);
+    if (data !== expected) fail($sformatf("%s: register 0x%02h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // case files
+  function automatic bit file_present(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    string base;
+    int lasts;
+    case_name = name;
+    base = {"tests/cases/", name, "/"};
+    if (!file_present({base, "meta.hex"}) || !file_present({base, "beats.hex"}) || !file_present({base, "stride.hex"})
+        || !file_present({base, "expect.hex"}) || !file_present({base, "counters.hex"})) return;
+
+    // sentinels above the data width show lines that the files did not fill
+    foreach (meta_mem[i]) meta_mem[i] = '1;
+    foreach (stride_mem[i]) stride_mem[i] = '1;
+    foreach (expect_mem[i]) expect_mem[i] = '1;
+    foreach (counter_mem[i]) counter_mem[i] = '1;
+    foreach (beat_mem[i]) beat_mem[i] = '1;
+    $readmemh({base, "meta.hex"}, meta_mem);
+    if (meta_mem[0][32] !== 1'b0 || meta_mem[1][32] !== 1'b0 || meta_mem[2][32] !== 1'b1) begin
+      fail($sformatf("%smeta.hex does not hold exactly two lines", base));
+      return;
+    end
+    layer_count = int'(meta_mem[0][31:0]);
+    beat_count = int'(meta_mem[1][31:0]);
+    if (layer_count < 1 || layer_count > MAX_LAYERS || beat_count < 1 || beat_count >= MAX_BEATS) begin
+      fail($sformatf("case %s has %0d layers and %0d beats, outside what the bench holds", name, layer_count, beat_count));
+      return;
+    end
+    $readmemh({base, "beats.hex"}, beat_mem);
+    $readmemh({base, "stride.hex"}, stride_mem);
+    $readmemh({base, "expect.hex"}, expect_mem);
+    $readmemh({base, "counters.hex"}, counter_mem);
+
+    // beats: exactly the stated count, one vox_last a layer, the last beat closing the last layer
+    lasts = 0;
+    layer_first_beat[0] = 0;
+    for (int beat = 0; beat < beat_count; beat++) begin
+      if (beat_mem[beat][67:65] !== 3'b000) begin
+        fail($sformatf("%sbeats.hex line %0d is missing or wider than 65 bits", base, beat));
+        return;
+      end
+      if (beat_mem[beat][64]) begin
+        lasts++;
+        if (lasts <= layer_count) layer_first_beat[lasts] = beat + 1;
+      end
+    end
+    if (beat_mem[beat_count][67:65] !== 3'b111) fail($sformatf("%sbeats.hex holds more than %0d lines", base, beat_count));
+    if (lasts != layer_count || beat_mem[beat_count - 1][64] !== 1'b1) fail($sformatf("%sbeats.hex has %0d layer ends for %0d layers", base, lasts, layer_count));
+    for (int layer = 0; layer <= layer_count; layer++) begin
+      if ((stride_mem[layer][32] === 1'b0) != (layer < layer_count)) fail($sformatf("%sstride.hex does not hold %0d lines", base, layer_count));
+    end
+    for (int line = 0; line <= 16 * layer_count; line++) begin
+      if ((expect_mem[line][64] === 1'b0) != (line < 16 * layer_count)) fail($sformatf("%sexpect.hex does not hold %0d lines", base, 16 * layer_count));
+    end
+    for (int line = 0; line <= COUNTERS; line++) begin
+      if ((counter_mem[line][32] === 1'b0) != (line < COUNTERS)) fail($sformatf("%scounters.hex does not hold %0d lines", base, COUNTERS));
+    end
+    for (int layer = 0; layer < layer_count; layer++) begin
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        expect_count[layer][lane] = int'(expect_mem[16 * layer + 2 * lane][63:0]);
+        expect_signature[layer][lane] = expect_mem[16 * layer + 2 * lane + 1][63:0];
+        if (expect_count[layer][lane] % ENTRIES_PER_VOXEL != 0) fail($sformatf("%sexpect.hex: layer %0d lane %0d has %0d entries, not a multiple of 9", base, layer, lane, expect_count[layer][lane]));
+      end
+    end
+    $display("case %s: %0d layers, %0d beats", name, layer_count, beat_count);
+  endtask
+
+  // the STRIDE value of a layer, with the fields of the other tags filled
+  // from a pattern so that a lost or reset write shows
+  function automatic logic [31:0] stride_with_pattern(int layer, logic [31:0] pattern);
+    logic [3:0] tag;
+    logic [31:0] field;
+    tag = beat_mem[layer_first_beat[layer]][39:36];
+    field = 32'h3 << (2 * tag);
+    return (stride_mem[layer][31:0] & field) | (pattern & ~field);
+  endfunction
+
+  // layers of the loaded case
+  task automatic new_case();
+    case_serial++;
+    core_step(2);
+  endtask
+
+  task automatic drive_beats(int layer, int first, int last);
+    drive_from = first;
+    drive_to = last;
+    drive_layer = layer;
+    drive_serial++;
+  endtask
+
+  task automatic start_layer(int layer);
+    drive_beats(layer, layer_first_beat[layer], layer_first_beat[layer + 1]);
+  endtask
+
+  task automatic wait_beats_taken(int layer);
+    while (drive_ptr < layer_first_beat[layer + 1] || drive_seen_serial != drive_serial) core_step();
+  endtask
+
+  task automatic wait_layers_done(int layers);
+    while (layers_done < layers) core_step();
+  endtask
+
+  // drive every layer and wait for each km_done; layer 0 may already be
+  // written and started by the caller. A layer whose STRIDE equals the one
+  // before is offered right after the vox_last beat, so its first beat can be
+  // the one the intake holds through the walk and clear. Otherwise STRIDE is
+  // written first, because whether a held beat latches the stride when taken
+  // or when it opens the layer is left open.
+  task automatic run_layers(bit first_started);
+    for (int layer = 0; layer < layer_count; layer++) begin
+      if (!(layer == 0 && first_started)) begin
+        if (layer == 0 || stride_mem[layer] != stride_mem[layer - 1]) csr_write(REG_STRIDE, stride_mem[layer][31:0]);
+        start_layer(layer);
+      end
+      wait_beats_taken(layer);
+    end
+    wait_layers_done(layer_count);
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    int mismatches;
+    mismatches = 0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      csr_read(REG_BEATS + 8'(index), data);
+      if (data !== counter_mem[index][31:0]) begin
+        mismatches++;
+        $display("MISMATCH case %s counter %s (0x%02h): read %h, expected %h", case_name, counter_name(index), int'(REG_BEATS) + index, data, counter_mem[index][31:0]);
+      end
+    end
+    if (mismatches > 0) fail($sformatf("case %s %s: %0d counters differ from the reference", case_name, what, mismatches));
+  endtask
+
+  task automatic run_case(string name, int gaps, int delays, logic [7:0] starve, int starve_length);
+    load_case(name);
+    gap_percent = gaps;
+    credit_delay_percent = delays;
+    starve_mask = starve;
+    starve_cycles = starve_length;
+    wait_ready("after reset");
+    new_case();
+    run_layers(1'b0);
+    check_counters("after its last layer");
+  endtask
+
+  function automatic real per_kcycle(longint entries, longint cycles);
+    if (cycles <= 0) return 0.0;
+    return (real'(entries) / ENTRIES_PER_VOXEL) * 1000.0 / real'(cycles);
+  endfunction
+
+  function automatic longint layer_expected_entries(int layer);
+    longint sum;
+    sum = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) sum += longint'(expect_count[layer][lane]);
+    return sum;
+  endfunction
+
+  // a layer starts at its first beat, or when the intake reopens if that
+  // beat was held through the previous layer's walk and clear
+  function automatic longint layer_start_cycle(int layer);
+    return layer_reopen_cycle[layer] > layer_first_cycle[layer] ? layer_reopen_cycle[layer] : layer_first_cycle[layer];
+  endfunction
+
+  task automatic run_workload();
+    run_case("workload", 0, 0, '0, 0);
+    if (!window_valid[0]) begin
+      fail("workload layer 0: no cycle in which every lane had started and none had finished");
+      return;
+    end
+    $display("FIGURE voxels_per_kcycle %0.1f", per_kcycle(window_entries[0], window_end[0] - window_start[0] + 1));
+    $display("FIGURE layer0_window_start_ns %0.1f", window_start_time[0]);
+    $display("FIGURE layer0_window_end_ns %0.1f", window_end_time[0]);
+    $display("FIGURE layer0_voxels_per_kcycle %0.1f", per_kcycle(layer_expected_entries(0), layer_done_cycle[0] - layer_start_cycle(0)));
+    if (layer_count > 1) $display("FIGURE room_voxels_per_kcycle %0.1f", per_kcycle(layer_expected_entries(1), layer_done_cycle[1] - layer_start_cycle(1)));
+  endtask
+
+  // core reset alone in mid-insert, mid-walk and mid-clear
+  task automatic core_reset_restart(bit spam);
+    core_reset_assert();
+    new_case();
+    start_layer(0);
+    core_step(3);
+    credit_spam = spam;
+    core_step(30);
+    credit_spam = 1'b0;
+    credit_hold_mask = '0;
+    core_step(4);
+
+    // the insert beat is already offered, and the register access starts
+    // in the first reg_clk cycle after the release
+    core_rst_n = 1'b1;
+    csr_write(REG_STRIDE, stride_with_pattern(0, 32'haaaa_aaaa));
+    if (layer_first_cycle[0] >= 0) fail("bench: the layer's first beat was taken before its STRIDE write completed");
+    run_layers(1'b1);
+  endtask
+
+  task automatic run_core_reset();
+    load_case("reset_layer");
+    gap_percent = 0;
+    credit_delay_percent = 10;
+    starve_mask = 8'hff;
+    starve_cycles = 200;
+    wait_ready("after reset");
+
+    // mid-insert
+    new_case();
+    csr_write(REG_STRIDE, stride_with_pattern(0, 32'h5555_5555));
+    start_layer(0);
+    while (drive_ptr < (layer_first_beat[0] + layer_first_beat[1]) / 2) core_step();
+    core_reset_restart(1'b0);
+    check_counters("after a core reset in mid-insert");
+
+    // mid-walk, with entries outstanding on lanes 0 to 3
+    wait_ready("after the layer");
+    new_case();
+    csr_write(REG_STRIDE, stride_with_pattern(0, 32'h5555_5555));
+    credit_hold_mask = 8'h0f;
+    start_layer(0);
+    wait_beats_taken(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      int waited;
+      waited = 0;
+      while (held[lane] < LINK_CREDITS && held[lane] < expect_count[0][lane]) begin
+        core_step();
+        waited++;
+        if (waited > 20000) fail($sformatf("lane %0d did not fill its receiver", lane));
+      end
+    end
+    if (layers_done != 0) fail("bench: the layer finished before the mid-walk reset");
+    core_step(20);
+    $display("core reset in mid-walk with %0d, %0d, %0d and %0d entries outstanding on lanes 0 to 3", held[0], held[1], held[2], held[3]);
+    core_reset_restart(1'b1);
+    check_counters("after a core reset in mid-walk");
+
+    // mid-clear
+    wait_ready("after the layer");
+    new_case();
+    run_layers(1'b0);
+    core_step(100);
+    if (vox_ready !== 1'b0) fail("bench: the clear had ended before the mid-clear reset");
+    core_reset_restart(1'b0);
+    check_counters("after a core reset in mid-clear");
+  endtask
+
+  // register reset alone, and register accesses that meet a core reset
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    logic [31:0] stride_a;
+    logic [31:0] stride_b;
+    logic [31:0] value;
+    int halfway;
+    load_case("reset_layer");
+    gap_percent = 10;
+    credit_delay_percent = 10;
+    starve_mask = '0;
+    starve_cycles = 0;
+    wait_ready("after reset");
+    stride_a = stride_with_pattern(0, 32'h5a5a_5a5a);
+    stride_b = stride_with_pattern(0, 32'ha5a5_a5a5);
+    csr_write(REG_STRIDE, stride_a);
+    csr_expect(REG_STRIDE, stride_a, "STRIDE after a write");
+
+    // the layer runs while the register port is reset twice
+    new_case();
+    start_layer(0);
+    fork
+      begin
+        wait_beats_taken(0);
+        wait_layers_done(1);
+      end
+      begin
+        csr_start(1'b0, REG_ID, '0);
+        reg_step(2);
+        reg_reset_pulse();
+        csr_start_now(1'b0, REG_STRIDE, '0);
+        csr_wait_ack(data);
+        csr_finish();
+        if (data !== stride_a) fail($sformatf("a read in the first cycle after a register reset that abandoned a read of ID returned %h, expected STRIDE %h", data, stride_a));
+
+        csr_start(1'b1, REG_STRIDE, stride_b);
+        csr_wait_ack(data);
+        reg_reset_pulse();
+        csr_start_now(1'b0, REG_STRIDE, '0);
+        csr_wait_ack(data);
+        csr_finish();
+        if (data !== stride_b) fail($sformatf("STRIDE reads %h after a register reset met its acknowledged write, expected %h", data, stride_b));
+      end
+    join
+    check_counters("with register resets during the layer");
+
+    // core reset before the core acts: a read, then a write
+    csr_write(REG_STRIDE, stride_a);
+    core_reset_assert();
+    reg_step(3);
+    csr_start(1'b0, REG_STRIDE, '0);
+    for (int step = 0; step < 10; step++) begin
+      reg_step();
+      if (csr_ack !== 1'b0) fail("csr_ack rose for a read while the core was in reset");
+    end
+    core_reset_release();
+    csr_wait_ack(data);
+    check_ack_after_reset();
+    csr_finish();
+    if (data !== 32'h0) fail($sformatf("a read of STRIDE that met a core reset returned %h, not the value after the reset", data));
+
+    core_reset_assert();
+    reg_step(3);
+    csr_start(1'b1, REG_STRIDE, stride_b);
+    for (int step = 0; step < 10; step++) begin
+      reg_step();
+      if (csr_ack !== 1'b0) fail("csr_ack rose for a write while the core was in reset");
+    end
+    core_reset_release();
+    csr_wait_ack(data);
+    check_ack_after_reset();
+    csr_finish();
+    csr_expect(REG_STRIDE, stride_b, "STRIDE written while the core was in reset");
+
+    // core reset after the core acted, halfway to csr_ack, well outside the
+    // last reg_clk cycle before csr_ack in which the reset can be missed
+    wait_ready("after a core reset");
+    csr_read(REG_ID, data);
+    halfway = csr_latency / 2 > 1 ? csr_latency / 2 : 1;
+    $display("register access latency %0d reg_clk cycles, core reset %0d cycles after the request", csr_latency, halfway);
+    csr_start(1'b1, REG_STRIDE, stride_a);
+    reg_step(halfway);
+    core_reset_assert();
+    reg_step(3);
+    for (int step = 0; step < 10; step++) begin
+      reg_step();
+      if (csr_ack !== 1'b0) fail("csr_ack rose for a write after the core acted and was reset");
+    end
+    core_reset_release();
+    csr_wait_ack(data);
+    check_ack_after_reset();
+    csr_finish();
+    csr_expect(REG_STRIDE, stride_a, "STRIDE after its write met a core reset");
+
+    wait_ready("after a core reset");
+    csr_start(1'b0, REG_STRIDE, '0);
+    reg_step(halfway);
+    core_reset_assert();
+    reg_step(13);
+    core_reset_release();
+    csr_wait_ack(data);
+    check_ack_after_reset();
+    csr_finish();
+    if (data !== 32'h0) fail($sformatf("a read of STRIDE that met a core reset after the core acted returned %h, not the value after the reset", data));
+
+    // core reset while csr_ack is high
+    wait_ready("after a core reset");
+    csr_write(REG_STRIDE, stride_b);
+    csr_start(1'b0, REG_STRIDE, '0);
+    csr_wait_ack(value);
+    if (value !== stride_b) fail($sformatf("STRIDE reads %h, expected %h", value, stride_b));
+    core_reset_assert();
+    reg_step(10);
+    if (csr_ack !== 1'b1 || csr_rdata !== value) fail("csr_ack or csr_rdata changed during a core reset while csr_req was high");
+    csr_req = 1'b0;
+    reg_step(5);
+    core_reset_release();
+    csr_finish();
+    csr_expect(REG_STRIDE, 32'h0, "STRIDE after a core reset");
+
+    // the core still maps a layer, with counters cleared by the last reset
+    run_case("reset_layer", 10, 10, '0, 0);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [3:0] tag;
+    logic [1:0] shift;
+    logic [7:0] unlisted [8];
+    load_case("reset_layer");
+    gap_percent = 0;
+    credit_delay_percent = 0;
+    starve_mask = '0;
+    starve_cycles = 0;
+    wait_ready("after reset");
+
+    // identification and idle state
+    csr_expect(REG_ID, ID_VALUE, "ID");
+    csr_read(REG_LANES, data);
+    if (data !== LOOKUP_LANES) fail($sformatf("LANES reads %h, expected %0d", data, LOOKUP_LANES));
+    csr_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    csr_expect(REG_STRIDE, 32'h0, "STRIDE after reset");
+
+    // STRIDE holds every bit
+    csr_write(REG_STRIDE, 32'hffff_ffff);
+    csr_expect(REG_STRIDE, 32'hffff_ffff, "STRIDE");
+    csr_write(REG_STRIDE, 32'ha5a5_5a5a);
+    csr_expect(REG_STRIDE, 32'ha5a5_5a5a, "STRIDE");
+    csr_write(REG_STRIDE, 32'h0);
+    csr_expect(REG_STRIDE, 32'h0, "STRIDE");
+
+    // unlisted addresses read zero and ignore writes
+    unlisted = '{8'h05, 8'h06, 8'h07, 8'h16, 8'h17, 8'h40, 8'h80, 8'hff};
+    foreach (unlisted[index]) begin
+      csr_write(unlisted[index], 32'hffff_ffff);
+      csr_expect(unlisted[index], 32'h0, "unlisted address");
+    end
+    csr_expect(REG_STRIDE, 32'h0, "STRIDE after writes to unlisted addresses");
+
+    // STATUS through a layer: open after its first beat, walking while the
+    // receiver holds every credit, clearing after km_done
+    new_case();
+    csr_write(REG_STRIDE, stride_with_pattern(0, 32'h9999_9999));
+    tag = beat_mem[layer_first_beat[0]][39:36];
+    shift = shift_of_code(stride_mem[0][2 * tag +: 2]);
+    drive_beats(0, layer_first_beat[0], layer_first_beat[0] + 1);
+    while (drive_ptr < drive_to || drive_seen_serial != drive_serial) core_step();
+    csr_read(REG_STATUS, status);
+    if (status !== {22'h0, shift, tag, 1'b0, 1'b1, PHASE_INSERT}) fail($sformatf("STATUS reads %h after the first beat, expected phase insert, layer open, tag %0d, shift %0d", status, tag, shift));
+
+    credit_hold_mask = 8'hff;
+    drive_beats(0, layer_first_beat[0] + 1, layer_first_beat[1]);
+    wait_beats_taken(0);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      while (held[lane] < LINK_CREDITS && held[lane] < expect_count[0][lane]) core_step();
+    end
+    csr_read(REG_STATUS, status);
+    if (status[1:0] !== PHASE_WALK || status[9:4] !== {shift, tag} || status[31:10] !== '0 || status[3] !== 1'b0) fail($sformatf("STATUS reads %h while the walk waits for credits, expected phase walk, tag %0d, shift %0d", status, tag, shift));
+    credit_hold_mask = '0;
+    wait_layers_done(1);
+    csr_read(REG_STATUS, status);
+    if (status[1:0] !== PHASE_CLEAR) fail($sformatf("STATUS reads %h just after km_done, expected phase clear", status));
+    wait_ready("after the layer");
+    csr_read(REG_STATUS, status);
+    if (status[2:0] !== {1'b0, PHASE_INSERT}) fail($sformatf("STATUS reads %h after the clear, expected phase insert with no layer open", status));
+    check_counters("after the STATUS layer");
+
+    // read-only registers and a CONTROL write without bit 0 change nothing
+    csr_write(REG_CONTROL, 32'hffff_fffe);
+    for (int address = int'(REG_ID); address <= int'(REG_LAYER_VOXELS); address++) begin
+      if (address != int'(REG_CONTROL) && address != int'(REG_STRIDE) && !(address > int'(REG_STRIDE) && address < int'(REG_BEATS))) csr_write(8'(address), 32'hffff_ffff);
+    end
+    csr_expect(REG_ID, ID_VALUE, "ID after a write");
+    csr_expect(REG_LANES, LOOKUP_LANES, "LANES after a write");
+    csr_read(REG_STATUS, status);
+    if (status[2:0] !== {1'b0, PHASE_INSERT}) fail($sformatf("STATUS reads %h after a write, expected phase insert with no layer open", status));
+    check_counters("after writes to read-only registers");
+
+    // CONTROL bit 0 clears every counter; LAYER_VOXELS is a register of the
+    // last layer, not a counter, so it is left unchecked here
+    csr_write(REG_CONTROL, 32'h1);
+    for (int index = 0; index < COUNTERS - 1; index++) begin
+      csr_expect(REG_BEATS + 8'(index), 32'h0, {counter_name(index), " after CONTROL"});
+    end
+
+    // and the counters count again from zero
+    new_case();
+    run_layers(1'b0);
+    check_counters("after CONTROL cleared the counters");
+  endtask
+
+  function automatic int name_seed(string name);
+    int seed;
+    seed = 17;
+    for (int index = 0; index < name.len(); index++) seed = seed * 31 + int'(name[index]);
+    return seed;
+  endfunction
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    seed = name_seed(test_name);
+    void'($value$plusargs("seed=%d", seed));
+    vox_random = 32'(seed) | 32'h1;
+    credit_random = random_next(32'(seed) ^ 32'h5bd1_e995) | 32'h1;
+    if (core_period < 0.2 || core_period > 100.0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "core period %f ns is out of range", core_period);
+    end
+    $display("test %s, core period %0.3f ns, seed %0d", test_name, core_period, seed);
+
+    // reg_clk edges are offset so that they never meet a core_clk edge or drive point
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #3.301;
+        forever begin
+          reg_clk = ~reg_clk;
+          #(REG_PERIOD / 2.0);
+        end
+      end
+    join_none
+
+    // both resets from power-up
+    core_step(20);
+    core_rst_n = 1'b1;
+    reg_step(3);
+    reg_rst_n = 1'b1;
+    reg_step(2);
+
+    case (test_name)
+      "workload": run_workload();
+      "strides": run_case("strides", 30, 20, 8'h4a, 2000);
+      "drops": run_case("drops", 10, 20, '0, 0);
+      "index_full": run_case("index_full", 3, 5, '0, 0);
+      "collide": run_case("collide", 10, 20, '0, 0);
+      "cache": run_case("cache", 10, 20, '0, 0);
+      "edges": run_case("edges", 10, 20, '0, 0);
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    core_step(10);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count > 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", error_count);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

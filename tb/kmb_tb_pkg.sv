@@ -1,0 +1,75 @@
+package kmb_tb_pkg;
+
+  // case storage, sized for the largest case with room to spare
+  localparam int MAX_LAYERS = 64;
+  localparam int MAX_BEATS = 1 << 17;
+  localparam int COUNTERS = 14;
+  localparam int LANE_COUNT = 8;
+  localparam int LINK_CREDITS = 8;
+  localparam int ENTRIES_PER_VOXEL = 9;
+
+  // the bench also runs on netlists, without the design's package, so the
+  // lane count chosen after trial synthesis is repeated here
+  localparam logic [31:0] LOOKUP_LANES = 32'd3;
+
+  // a layer clear writes 256 words, so vox_ready must stay low at least this
+  // long after km_done or a core reset; a few cycles are left for where the
+  // clear starts relative to the pulse
+  localparam int CLEAR_GUARD = 250;
+  localparam int ACCESS_HOLDOFF = 32;
+
+  // register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_LANES = 8'h03;
+  localparam logic [7:0] REG_STRIDE = 8'h04;
+  localparam logic [7:0] REG_BEATS = 8'h08;
+  localparam logic [7:0] REG_LAYER_VOXELS = 8'h15;
+
+  localparam logic [31:0] ID_VALUE = 32'h4b4d4201;
+
+  localparam logic [1:0] PHASE_INSERT = 2'd0;
+  localparam logic [1:0] PHASE_WALK = 2'd2;
+  localparam logic [1:0] PHASE_CLEAR = 2'd3;
+
+  function automatic string counter_name(int index);
+    case (index)
+      0: return "BEATS";
+      1: return "NUMBERED";
+      2: return "DROP_TAG";
+      3: return "DROP_ALIGN";
+      4: return "DROP_DUPLICATE";
+      5: return "DROP_ORDER";
+      6: return "DROP_WAY";
+      7: return "DROP_BRICK";
+      8: return "DROP_INDEX";
+      9: return "BLOCKS_DROPPED";
+      10: return "DISPLACEMENTS";
+      11: return "LAYERS";
+      12: return "ENTRIES";
+      13: return "LAYER_VOXELS";
+      default: return "?";
+    endcase
+  endfunction
+
+  function automatic logic [63:0] signature_next(logic [63:0] signature, logic [63:0] entry);
+    return {signature[62:0], signature[63]} ^ entry;
+  endfunction
+
+  // shift k of a STRIDE code: 0 is stride 1, 1 stride 2, 2 and 3 stride 4
+  function automatic logic [1:0] shift_of_code(logic [1:0] code);
+    return (code == 2'd0) ? 2'd0 : (code == 2'd1) ? 2'd1 : 2'd2;
+  endfunction
+
+  // xorshift32, kept in the bench so that every simulator draws the same numbers
+  function automatic logic [31:0] random_next(logic [31:0] state);
+    logic [31:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+endpackage
