@@ -10,7 +10,7 @@ package kmb_tb_pkg;
 
   // the bench also runs on netlists, without the design's package, so the
   // lane count chosen after trial synthesis is repeated here
-  localparam logic [31:0] LOOKUP_LANES = 32'd3;
+  localparam logic [31:0] LOOKUP_LANES = 32'd4;
 
   // a layer clear writes 256 words, so vox_ready must stay low at least this
   // long after km_done or a core reset; a few cycles are left for where the

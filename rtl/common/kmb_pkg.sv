@@ -1,7 +1,7 @@
 package kmb_pkg;
 
   // lookup lanes a slice, chosen from trial synthesis
-  localparam int LANES = 3;
+  localparam int LANES = 4;
 
   localparam int SLICES = 8;
   localparam int ROB_DEPTH = 32;
