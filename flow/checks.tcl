@@ -24,8 +24,30 @@ proc check_constraints {} {
   set text [sta::redirect_string_end]
   puts -nonewline $text
   if { $status } { check_failed "check_setup: $message" }
+  # The asynchronous resets have no input delay and are bounded by set_max_delay alone,
+  # which the timer does not count, so the ports and first stages that the settings name are let through.
+  set allowed {}
+  if { [info exists ::asynchronous_inputs] } { set allowed $::asynchronous_inputs }
+  set warnings {}
+  set items {}
   foreach line [split $text \n] {
-    if { [string match Warning:* $line] || [string match {\[ERROR*} $line] } { check_failed "check_setup: $line" }
+    if { [string match {\[ERROR*} $line] } { check_failed "check_setup: $line" }
+    if { [string match Warning:* $line] } {
+      lappend warnings $line
+      dict set items $line {}
+    } elseif { [llength $warnings] && [regexp {^\s+(\S+)} $line -> item] } {
+      dict lappend items [lindex $warnings end] $item
+    }
+  }
+  foreach warning $warnings {
+    if { ![llength [dict get $items $warning]] } { check_failed "check_setup: $warning" }
+    foreach item [dict get $items $warning] {
+      set excused 0
+      foreach pattern $allowed {
+        if { [string match $pattern $item] } { set excused 1 }
+      }
+      if { !$excused } { check_failed "check_setup: $warning $item" }
+    }
   }
 }
 

@@ -76,12 +76,12 @@ set cell_area [expr { [area_of [[db_block] getInsts]] - $macro_area }]
 
 if { $level eq "kmb_slice" } {
 
-  # The macro columns set the height, and the starting utilization sets the width.
+  # The outline sets the height, never below the macro columns, and the starting utilization sets the width.
   set column_height 0.0
   foreach name $west_column {
     set column_height [expr { $column_height + [snap_up [macro_height $name] $row_height] }]
   }
-  set core_height [snap_up $column_height $row_height]
+  set core_height [snap_up [expr { max($column_height, $core_height_target) }] $row_height]
   set core_width [snap_up [expr { ($cell_area + $macro_area) / ($utilization * $core_height) }] $width_step]
   set core [list $core_margin $core_margin [expr { $core_margin + $core_width }] [expr { $core_margin + $core_height }]]
   set die [list 0 0 [expr { 2 * $core_margin + $core_width }] [expr { 2 * $core_margin + $core_height }]]

@@ -1,5 +1,7 @@
 # floorplan
 set utilization 0.54
+# two rows of slices at this height, with the band and the column, give an outline about twice as wide as tall
+set core_height_target 137.16
 set core_margin 0.0
 set width_step 0.432
 

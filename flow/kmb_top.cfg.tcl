@@ -22,6 +22,9 @@ set north_pins {km_*}
 set south_pins {csr_* reg_clk reg_rst_n scan_*}
 set south_channel 1
 
+# reset inputs bounded by set_max_delay alone
+set asynchronous_inputs {core_rst_n reg_rst_n u_core_reset_sync.stage1_q*/D u_reg_reset_sync.stage1_q*/D}
+
 # scan
 set scan_clocks {core_clk {32 33 34 35 36 37 38 39} reg_clk {40}}
 set scan_enable scan_en
