@@ -85,7 +85,7 @@ voxels of a lane follow the slice's enumeration order. Entries of different
 lanes are independent.
 
 ``km_done`` is high for one cycle after the last entry of the layer has been
-sent on every lane, two cycles after the last of them. It also pulses for a
+sent on every lane, at least two cycles after the last of them. It also pulses for a
 layer whose voxels were all dropped. A core reset in mid-layer ends the layer
 without ``km_done``.
 

@@ -361,3 +361,95 @@ port                    dir  width  description
 
 The request tag is the requester's own, and comes back unchanged in the
 response. Responses may return in any order.
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice is a rectangle whose ports all lie on its band edge, the south edge
+in its own coordinates. The two table ways and two of the banks stand in
+columns on the west and east edges, a bank at the south and a table way above
+it in each column, with their pins, which the memories have on one side only,
+facing the cell region. Banks 2 and 3 stand back to back in the middle of the
+north edge, with their pins facing west and east. The ports are grouped by
+prefix along the band edge in the order ``ins_``, ``out_``, ``num_``,
+``cfg_``, ``sts_``, clock, reset and scan, ``xq_``, ``xr_`` and ``ent_``, so
+that the insert and number groups face the distributor and sequencer and the
+request, response and entry groups face the crossbar and the link.
+
+The slice is sized from its starting utilization, cells and macros over the
+core. Trial synthesis with four lanes gave 4,488 um2 of cells beside
+7,022 um2 of macros, so the core holds 21,281 um2 at 54%. Its height is set
+to 137.16 um (508 rows), above the 126 um macro columns, because that height
+gives the top an outline about twice as wide as tall. The width is then
+155.52 um. Routing uses M1 to M6. Supply runs on M1 and M2 rails with M5 and
+M6 straps at a 5.4 um pitch, and the supply pins are on M6.
+
+Top
+---
+
+Slices S0 to S3 form the upper row, west to east, and S4 to S7 the lower
+row, mirrored about the x axis, so that every slice's ports face the band
+between the rows. The band holds the distributor, sequencer, crossbar and
+register port, with the intake at its west end behind the voxel pins. A
+column east of S3 and S7 holds the link's output bank at its north end,
+under the kernel-map pins, and the 60 x 60 um keep-out of the camera PLL at
+its south end. The keep-out is a placement blockage with rows cut and a
+routing obstruction on every layer.
+
+===========================  ========  ====================================
+item                         size      reason
+===========================  ========  ====================================
+slice                        155.52    starting utilization 54%
+                             x 137.16
+channels between slices      at most   plain channels, no cells
+                             12 um
+band                         70 um     distributor, sequencer, crossbar,
+                                       register port and their buffers
+north-east column            65 um     output bank, PLL keep-out
+edge margin                  5 um x,   pin access and the supply ring
+                             10 um y
+===========================  ========  ====================================
+
+The die is then about 735 um wide and 364 um tall, 2.0 to 1. Its exact size
+is the one that the floorplan stage reports. Routing uses M1 to M7, and
+power uses an M8 and M9 mesh of 1.6 um straps at a 25 um pitch, which
+reaches the slices' M6 pins through M7 straps at a 10.8 um pitch.
+
+=================================================  =====  ======================================
+pins                                               edge   place
+=================================================  =====  ======================================
+``vox_*``, ``core_clk``, ``core_rst_n``            west   at the band
+``km_*`` (529)                                     north  above the north-east column, M5 and M7
+``csr_*``, ``reg_clk``, ``reg_rst_n``, ``scan_*``  south  in the channel between S5 and S6
+=================================================  =====  ======================================
+
+Timing budgets
+==============
+
+At SS, 0.63 V and 100 C, a register-to-register stage inside one level has
+1,176 ps less 35 ps of uncertainty, about 60 ps of derate, 40 ps of skew and
+113 ps for an LVT scan flip-flop's clock to output and setup, which leaves
+about 930 ps for logic and wire. A stage between a slice and the top carries
+up to 100 ps of skew and about 80 ps of derate on its unshared clock path,
+which leaves about 850 ps.
+
+Every slice port has a register directly behind it. Of the 850 ps, the slice
+keeps 150 ps for the port wire and one buffer, and the top keeps 700 ps. The
+slice's constraints therefore give its inputs 910 ps of external delay
+(100 ps of skew, 40 ps of derate, 70 ps of clock to output and the top's
+700 ps) and its outputs 885 ps (the top's 700 ps, 43 ps of setup, 100 ps of
+skew and 40 ps of derate). The fakeram read of 218 ps and setup of 50 ps come
+from a typical-only view and carry a 10% derate, so paths through the
+memories are estimates.
+
+Power
+=====
+
+The assumed power at the typical corner is 3 mW for each 256x64 memory and
+5 mW for each 256x128 memory, 26 mW of memory a slice. The static drop is
+shared as 0.4% inside a slice and 2.6% at the top, because the drops of the
+levels add. The top is fed through power bumps on a 50 um pitch for each
+rail, and each bump feeds the M9 straps at points spread over its 16 um pad.
