@@ -2,13 +2,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all FORCE slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow
+.PHONY: all FORCE ci ci-signoff ci-early ci-checks test slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow
 .PHONY: $(foreach stage,synth floorplan pdn place abstract equiv,slice-$(stage) top-$(stage))
 
 THREADS ?= 8
 LANES ?=
 
 include tools/tools.mk
+include model/murphi/model.mk
 
 all: top
 
@@ -162,7 +163,7 @@ $(TOP)/1_synth.inputs $(TOP)/2_floorplan.inputs: $(SLICE)/kmb_slice.lef
 # targets
 slice: slice-place slice-abstract
 top: top-place
-ci-flow: slice-place slice-equiv
+ci-flow: slice-place slice-equiv slice-abstract
 
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -175,6 +176,36 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
 top-equiv: $(TOP)/equiv.pass
+
+# continuous integration
+CI_JOBS ?= 7
+CI_OUT := build/ci
+SLICE_LEF_ARGS = --lef $(TECH_LEF) $(foreach lef,$(SC_LEF) $(SRAM_LEF),--lef $(lef))
+
+ci: test ci-signoff ci-flow ci-early ci-checks
+
+test:
+	python3 -m pytest -q tests
+
+# The two levels share the cores, so their bench and mutant runs go side by side.
+ci-signoff:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/kmb_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/kmb_slice > $(CI_OUT)/kmb_slice.log 2>&1 & \
+	slice_job=$$!; \
+	top_status=0; \
+	signoff run signoff/kmb_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/kmb_top > $(CI_OUT)/kmb_top.log 2>&1 || top_status=$$?; \
+	slice_status=0; \
+	wait $$slice_job || slice_status=$$?; \
+	cat $(CI_OUT)/kmb_slice.log $(CI_OUT)/kmb_top.log; \
+	test $$slice_status -eq 0 -a $$top_status -eq 0
+
+ci-early: slice-place top-synth
+	signoff run signoff/kmb_slice.toml --early $(SLICE)/4_place.def -j $(CI_JOBS) --out $(CI_OUT)/kmb_slice.early
+	signoff run signoff/kmb_top.toml --early $(TOP)/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/kmb_top.early
+
+ci-checks: slice-place
+	python3 scripts/check_floorplan.py $(SLICE)/4_place.def --settings flow/kmb_slice.cfg.tcl $(SLICE_LEF_ARGS)
+	python3 scripts/slvt_share.py $(SLICE)/4_place.def $(TOP)/1_synth.v
 
 # Each lane count is synthesized in a folder of its own, so the three can run side by side.
 TRIAL_THREADS ?= 2
