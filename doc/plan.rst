@@ -165,7 +165,9 @@ The slice returns one outcome for each voxel, in its own arrival order:
 accepted, dropped for way, or dropped for brick. An accepted voxel's row
 position and slot enter the slice's number queue, which holds 32 entries,
 as many as the reorder buffer. Insertion stalls while the queue holds 30 or
-more, because numbers reach the slice some cycles after they retire.
+more, because numbers reach the slice some cycles after they retire. A
+place that is the slice's own but receives no number passes through row
+assembly as an empty slot.
 
 Numbering
 ---------
@@ -235,16 +237,57 @@ Each slice serves the requests of every slice, itself included, ahead of its
 own walk: a request reads both table ways at the key's sets, then the bank
 that holds the row, and returns the row. Service never waits on a walk.
 
+Within a group the lanes take the lookups at ``dx = +1``, ``0`` and ``-1``
+in that order, so that a window of lookups that spans two groups never needs
+one bank at two addresses. The ``dx = 0`` lookup shares the row of
+``dx = +1`` when ``x`` is even and of ``dx = -1`` when it is odd, so a group
+reads at most two rows. With three lanes the walk has two row ports, and with
+two or four lanes one port a lane. A request's tag is the number of the row
+port that missed. Every missing row of a window is requested, one a cycle,
+and a row that two lanes miss is requested once. A response fills the cache
+in the cycle after it arrives, and the window is looked up again once every
+row it waits for has arrived. A fill can evict a row that the same window
+has already hit, and that row is then requested again.
+
+The enumerator runs ahead of the lanes through a queue of blocks and voxels,
+and skips rows whose slots are all empty and blocks whose mask is empty. The
+server takes requests only while the walk side owns the memories, from the
+walk start to the clear. Requests that arrive earlier wait in its buffer. A
+slice takes every response in the cycle it arrives, so the response network
+always drains, and the request network then drains too.
+
 Clear
 -----
 
 When every slice has walked all its voxels, every request is answered and
 every entry has left the block, ``km_done`` rises for one cycle and the clear
-starts. Each slice writes zero into every table word and all ones into every
+starts. Each lane's walk-done report travels with its entries through the
+link, so ``km_done`` follows the last entry by at least two cycles. Each slice writes zero into every table word and all ones into every
 bank word, in 256 cycles, and invalidates its row cache. The same clear runs
-after every core reset. ``vox_ready`` is low from the end of insertion until
+after every core reset, started by the top four cycles after the reset ends.
+The clear also returns the slice's brick pointer to zero. ``vox_ready`` is low from the end of insertion until
 the clear is complete. A layer whose voxels were all dropped drains, walks
 nothing, pulses ``km_done`` and clears.
+
+Queues
+======
+
+=========================  =======  ===================================================
+queue                      entries  where
+=========================  =======  ===================================================
+intake skid buffer         8        top, behind the voxel port registers
+distributor queue          3        top, one a slice
+reorder buffer             32       top, sequencer
+insert queue               8        slice, with credits from the distributor
+number queue               32       slice
+crossbar input buffer      2        top, each input of each network
+request buffer             2        slice, server input
+response buffer            2        slice, fill input
+entry queue                6        slice, walk output with four lanes (4 with two or three)
+link receive buffer        8        top, one a lane, with credits to the slice
+kernel-map credits         8        top, one counter a lane
+row cache                  16 rows  slice
+=========================  =======  ===================================================
 
 Drop reasons and counters
 =========================
