@@ -11,3 +11,7 @@ run_layout = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { t
 
 # $(1) working folder, $(2) netlist, $(3) synthesis stages, $(4) log file
 run_equivalence = tools/equiv.sh $(1) $(2) $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
+
+# $(1) file list, $(2) top, $(3) log file; the kit's clock-gate cell is read in place as a library
+KIT_SEQ_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+run_four_state = poppy sim -f $(1) -v $(KIT_SEQ_MODELS) --top $(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
