@@ -2,8 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all FORCE ci ci-signoff ci-early ci-checks test slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow
-.PHONY: $(foreach stage,synth floorplan pdn place abstract equiv,slice-$(stage) top-$(stage))
+.PHONY: all FORCE four-state ci ci-signoff ci-early ci-checks test slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow
+.PHONY: $(foreach stage,synth floorplan pdn place abstract equiv cts route gds layout,slice-$(stage) top-$(stage))
 
 THREADS ?= 8
 LANES ?=
@@ -144,25 +144,79 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.inputs
 	$(call run_equivalence,$(@D)/equiv,$(@D)/4_place.v,$(@D)/1_synth/stages,$(@D)/equiv.log)
 	tail -n 3 $(@D)/equiv.log > $@
 
-# abstract of the placed slice, one session a corner
+# clock tree, timed from here on at the slow and the fast corner together
+corner_env = CORNERS="SS FF" MACRO_LIBS_SS="$($*_MACRO_LIBS_SS)" MACRO_LIBS_FF="$($*_MACRO_LIBS_FF)"
+
+$(BUILD)/%/5_cts.inputs: $(BUILD)/%/4_place.odb FORCE
+	$(call stamp,$< $(call sdc_files,$*) flow/setup.tcl flow/checks.tcl flow/report.tcl flow/cts.tcl \
+	  flow/$*.cfg.tcl tools/tools.mk $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_FF),$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS) $(DONT_USE))
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.inputs
+	$(flow_env) $(corner_env) $(call run_layout,flow/cts.tcl,$(@D)/5_cts.log)
+
+# global and detailed route, fill
+$(BUILD)/%/6_route.inputs: $(BUILD)/%/5_cts.odb FORCE
+	$(call stamp,$< $(call sdc_files,$*) flow/setup.tcl flow/checks.tcl flow/report.tcl flow/route.tcl \
+	  flow/$*.cfg.tcl tools/tools.mk $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_FF),$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS) $(DONT_USE))
+
+$(BUILD)/%/6_route.odb: $(BUILD)/%/6_route.inputs
+	$(flow_env) $(corner_env) $(call run_layout,flow/route.tcl,$(@D)/6_route.log)
+
+# GDS, with the kit's cells and the slices' own layout merged in
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+kmb_slice_MACRO_GDS =
+kmb_top_MACRO_GDS = $(SLICE)/6_route.gds
+
+$(BUILD)/%/gds.inputs: $(BUILD)/%/6_route.odb FORCE
+	$(call stamp,$(@D)/6_route.def flow/gds.py $(LAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $($*_MACRO_LEFS) $(CELL_GDS) \
+	  $($*_MACRO_GDS),$(shell $(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null))
+
+$(BUILD)/%/6_route.gds: $(BUILD)/%/gds.inputs
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(@D)/6_route.def --tech $(LAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $($*_MACRO_LEFS) --gds $(CELL_GDS) $($*_MACRO_GDS) --out $@ > $(@D)/6_route.gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/6_route.gds.log; exit 1; }
+
+# pictures of the routed levels
+runs/%_routed.png: $(BUILD)/%/6_route.odb
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$($*_MACRO_LEFS)" DEF=$(BUILD)/$*/6_route.def IMAGE=$@ WIDTH=$(if $(filter kmb_top,$*),1200,600) \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
+
+# The slice's views come from its routed database once that is newer than its placement,
+# and else from the placement, which is what CI builds. One session a corner.
+abstract_stage = $(shell test $(SLICE)/6_route.odb -nt $(SLICE)/4_place.odb && echo 6_route || echo 4_place)
+
 $(SLICE)/abstract.inputs: $(SLICE)/4_place.odb FORCE
-	$(call stamp,$< $(call sdc_files,kmb_slice) flow/setup.tcl flow/abstract.tcl flow/kmb_slice.cfg.tcl \
-	  tools/tools.mk,$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS))
+	$(call stamp,$(SLICE)/$(abstract_stage).odb $(if $(filter 6_route,$(abstract_stage)),$(SLICE)/6_route.spef) \
+	  $(call sdc_files,kmb_slice) flow/setup.tcl flow/abstract.tcl flow/kmb_slice.cfg.tcl \
+	  tools/tools.mk,$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS) $(abstract_stage))
 
 $(SLICE)/kmb_slice.lef: $(SLICE)/abstract.inputs
 	$(foreach corner,SS TT FF,\
-	  LEVEL=kmb_slice RESULTS_DIR=$(SLICE) FLOW_DIR=flow CORNER=$(corner) \
+	  LEVEL=kmb_slice RESULTS_DIR=$(SLICE) FLOW_DIR=flow CORNER=$(corner) ABSTRACT_STAGE=$(abstract_stage) \
 	  MACRO_LEFS="$(kmb_slice_MACRO_LEFS)" MACRO_LIBS="$(kmb_slice_MACRO_LIBS_$(corner))" \
 	  SDC_FUNC=$(call sdc_file,kmb_slice,func) \
-	  $(call run_layout,flow/abstract.tcl,$(SLICE)/5_abstract_$(corner).log);)
+	  $(call run_layout,flow/abstract.tcl,$(SLICE)/abstract_$(corner).log);)
 
 $(SLICE)/kmb_slice_SS.lib $(SLICE)/kmb_slice_TT.lib $(SLICE)/kmb_slice_FF.lib: $(SLICE)/kmb_slice.lef
 
 $(TOP)/1_synth.inputs $(TOP)/2_floorplan.inputs: $(SLICE)/kmb_slice.lef
 
+# The top's tree is balanced to the routed slice's latency, so its stages from the tree on
+# need the views of the routed slice, and the top is built again from them.
+$(TOP)/5_cts.inputs: $(SLICE)/routed_views
+
+$(SLICE)/routed_views: $(SLICE)/kmb_slice.lef $(SLICE)/6_route.gds
+	grep -q '6_route.odb' $(SLICE)/abstract.inputs || { echo 'the slice views come from its placement: run make slice-layout first'; exit 1; }
+	cat $(SLICE)/abstract.inputs > $@
+
 # targets
 slice: slice-place slice-abstract
 top: top-place
+slice-layout: slice-route slice-gds slice-abstract runs/kmb_slice_routed.png
+top-layout: slice-layout
+	$(MAKE) top-route top-gds runs/kmb_top_routed.png
 ci-flow: slice-place slice-equiv slice-abstract
 
 slice-synth: $(SLICE)/1_synth.v
@@ -176,6 +230,12 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
 top-equiv: $(TOP)/equiv.pass
+slice-cts: $(SLICE)/5_cts.odb
+slice-route: $(SLICE)/6_route.odb
+slice-gds: $(SLICE)/6_route.gds
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/6_route.odb
+top-gds: $(TOP)/6_route.gds
 
 # continuous integration
 CI_JOBS ?= 7
@@ -219,3 +279,11 @@ clean-flow:
 	rm -rf build/flow/kmb_slice build/flow/kmb_top build/flow/lanes2 build/flow/lanes3 build/flow/lanes4
 
 FORCE:
+
+# four-state reset simulation: no control output is unknown after reset
+four-state:
+	@mkdir -p build/four_state
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files']))" > build/four_state/files.f
+	printf '%s\n' tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/kmb_reset_tb.sv >> build/four_state/files.f
+	$(call run_four_state,build/four_state/files.f,kmb_reset_tb,build/four_state/sim.log)
+	grep -x 'FOUR-STATE PASS' build/four_state/sim.log

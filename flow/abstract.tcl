@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 
-load_stage 4_place
+set stage $::env(ABSTRACT_STAGE)
+load_stage $stage
 
 # The driving cell would count into every arc of the view, so the view's
 # constraints leave it out, and the parent's own drivers count instead.
@@ -14,13 +15,21 @@ foreach line $lines {
   if { !$dropping } { lappend kept $line }
   if { $dropping && ![string match {*\\} $line] } { set dropping 0 }
 }
-set view_sdc $results/5_abstract_$corner.sdc
+set view_sdc $results/abstract_$corner.sdc
 set target [open $view_sdc w]
 puts $target [join $kept \n]
 close $target
-read_sdc $view_sdc
 
-estimate_parasitics -placement
+# A routed slice is timed on its tree and its extracted wires, a placed one on ideal clocks.
+if { $stage eq "6_route" } {
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $results/6_route.spef
+} else {
+  read_sdc $view_sdc
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 
 if { $corner eq "SS" } {

@@ -13,6 +13,11 @@ proc read_checked_constraints { sdc } {
   puts -nonewline $text
   if { $status } { check_failed "$sdc: $message" }
   foreach line [split $text \n] {
+    # The kit's fast library gives its RVT XOR and XNOR cells a third, non-unate arc that the
+    # slow one lacks. Linking both corners drops that arc and keeps the two unate ones.
+    if { [string match {*STA-1122*XOR2x*_ASAP7_75t_R A to Y*} $line] || [string match {*STA-1122*XNOR2x*_ASAP7_75t_R A to Y*} $line] } {
+      continue
+    }
     if { [regexp {^\[(WARNING|ERROR)} $line] } { check_failed "$sdc: $line" }
   }
 }

@@ -93,22 +93,23 @@ if { $level eq "kmb_slice" } {
   set y $core_bottom
   foreach name $west_column {
     place_at $name $core_left $y MY
-    set y [snap_up [expr { $y + [macro_height $name] }] $row_height]
+    set y [snap_up [snap_up [expr { $y + [macro_height $name] }] $row_height] $macro_pin_step]
   }
   set y $core_bottom
   foreach name $east_column {
     place_at $name [snap [expr { $core_right - [macro_width $name] }] $site_width] $y R0
-    set y [snap_up [expr { $y + [macro_height $name] }] $row_height]
+    set y [snap_up [snap_up [expr { $y + [macro_height $name] }] $row_height] $macro_pin_step]
   }
 
   # The outer pair stands back to back, pins facing out, in the middle of the outer edge.
   lassign $outer_pair west_name east_name
   set middle [snap [expr { ($core_left + $core_right) / 2 }] $site_width]
-  set y [snap [expr { $core_top - [macro_height $west_name] }] $row_height]
-  place_at $west_name [snap [expr { $middle - [macro_width $west_name] }] $site_width] $y R0
+  set y [snap [expr { $core_top - [macro_height $west_name] }] $macro_pin_step]
+  place_at $west_name [snap [expr { $middle - [macro_width $west_name] - $pair_gap }] $site_width] $y R0
   place_at $east_name $middle $y MY
 
-  # Port groups share the band edge between the column halos in proportion to their size.
+  # Port groups share the band edge between the column halos in proportion to their size. Each
+  # gets a few slots more, because the gaps left for the straps below cut small groups most.
   set first [expr { $core_left + [macro_width [lindex $west_column 0]] + $macro_halo_x }]
   set last [expr { $core_right - [macro_width [lindex $east_column 0]] - $macro_halo_x }]
   set groups {}
@@ -125,13 +126,21 @@ if { $level eq "kmb_slice" } {
   if { $total != [llength [get_ports *]] } {
     error "pin groups hold $total of [llength [get_ports *]] ports"
   }
+  set weight [expr { $total + [llength $groups] * $pin_group_reserve }]
   set start $first
   foreach names $groups {
-    set end [expr { $start + ($last - $first) * [llength $names] / $total }]
+    set end [expr { $start + ($last - $first) * ([llength $names] + $pin_group_reserve) / $weight }]
     set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $pin_edge $start $end]
     set start $end
   }
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+  # The core reaches the band edge, so the grid's M5 straps end among the pins and would hem them in.
+  set excluded {}
+  set strap_span [expr { 2 * $m5_width + $m5_spacing }]
+  for { set x [expr { $core_left + $m5_offset }] } { $x < $core_right } { set x [expr { $x + $m5_pitch }] } {
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $pin_edge [expr { $x - $strap_clearance }] [expr { $x + $strap_span + $strap_clearance }]]
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing -min_distance_in_tracks \
+    {*}$excluded
 
 } elseif { $level eq "kmb_top" } {
 

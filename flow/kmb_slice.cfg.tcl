@@ -9,14 +9,22 @@ set width_step 0.432
 set west_column {u_bank0 u_table_way0}
 set east_column {u_bank1 u_table_way1}
 set outer_pair {u_bank2 u_bank3}
+# The pair's M4 obstructions broke the spacing rule across the 0.02 um that site snapping left between them.
+set pair_gap 0.2
 set macro_master_pattern {fakeram_.*}
 set macro_halo_x 2.0
 set macro_halo_y 1.0
+# The memories' M4 pins sit 0.06 um above their origin, so an origin on this step puts them on the M4 tracks.
+set macro_pin_step 0.048
 
 # ports on the band edge, west to east
 set pin_edge bottom
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# Pins two tracks apart left M4 spacing faults where the router dropped to M4 beside them.
+set pin_spacing 3
+set pin_group_reserve 6
+set strap_clearance 0.15
 set pin_groups {
   ins_*
   out_*
@@ -38,6 +46,9 @@ set scan_chain_limit 1100
 # power grid
 set grid_pin_layer M6
 set strap_pitch 5.4
+# M5 straps at half the M6 pitch, because rails that ended 4.5 um past the last M5 strap
+# beside the outer pair dropped 0.41% on VSS under a large clock buffer.
+set m5_pitch 2.7
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_offset 0.3
@@ -50,3 +61,20 @@ set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.62
 set routing_layers M2-M6
 set clock_routing_layers M4-M6
+
+# clock tree
+set clock_port core_clk
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 45
+set detached_clock_masters {fakeram_*}
+set macro_clock_pin clk
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_clock_offset 3.0
+set hold_margin 10
+
+# routing
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+# The rows mix threshold voltages, and the filler must match its neighbors' implant.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

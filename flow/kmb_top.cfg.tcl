@@ -34,6 +34,7 @@ set scan_chain_limit 1100
 # power grid
 set grid_pin_layer M9
 set strap_pitch 5.4
+set m5_pitch 5.4
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_offset 0.3
@@ -50,3 +51,20 @@ set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.5
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
+
+# clock tree
+set clock_port core_clk
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 45
+set detached_clock_masters {}
+set macro_clock_pin core_clk
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_clock_offset 3.0
+set hold_margin 10
+
+# routing
+set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# The rows mix threshold voltages, and the filler must match its neighbors' implant.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -13,7 +13,7 @@ if { $level eq "kmb_slice" } {
   define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $strap_pitch -offset $m5_offset
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
   add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
@@ -30,7 +30,7 @@ if { $level eq "kmb_slice" } {
   define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $strap_pitch -offset $m5_offset
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
   add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset
   add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr { $m7_pitch / 4 }]
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr { $mesh_pitch / 4 }]

@@ -5,9 +5,19 @@ if { [info exists ::env(CORNER)] } { set corner $::env(CORNER) }
 source $::env(FLOW_DIR)/$level.cfg.tcl
 file mkdir $results
 
+# After the tree, stages time the slow and the fast corner together, each with its own macro views.
 proc read_libraries {} {
-  foreach lib [concat $::env(LIB_$::corner) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+  if { ![info exists ::env(CORNERS)] } {
+    foreach lib [concat $::env(LIB_$::corner) $::env(MACRO_LIBS)] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib [concat $::env(LIB_$corner) $::env(MACRO_LIBS_$corner)] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

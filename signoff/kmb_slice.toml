@@ -45,5 +45,5 @@ reason = "the chains are stitched after placement, and the RTL ties the scan out
 
 [files]
 synth = "build/flow/kmb_slice/1_synth.v"
-def = "build/flow/kmb_slice/6_final.def"
-gds = "build/flow/kmb_slice/6_final.gds"
+def = "build/flow/kmb_slice/6_route.def"
+gds = "build/flow/kmb_slice/6_route.gds"

@@ -29,7 +29,7 @@ output_ns = [0.0, 0.470]
 [[macro]]
 name = "kmb_slice"
 lef = "$slice/kmb_slice.lef"
-gds = "$slice/6_final.gds"
+gds = "$slice/6_route.gds"
 lib = { slow = "$slice/kmb_slice_SS.lib", typical = "$slice/kmb_slice_TT.lib", fast = "$slice/kmb_slice_FF.lib" }
 
 [[macro]]
@@ -80,5 +80,5 @@ reason = "the chains are stitched after placement, and the RTL ties the scan out
 
 [files]
 synth = "build/flow/kmb_top/1_synth.v"
-def = "build/flow/kmb_top/6_final.def"
-gds = "build/flow/kmb_top/6_final.gds"
+def = "build/flow/kmb_top/6_route.def"
+gds = "build/flow/kmb_top/6_route.gds"
