@@ -65,6 +65,8 @@
       "+test=collide",
       "+test=cache",
       "+test=edges",
+      "+test=remote",
+      "+test=displace",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers"

@@ -418,6 +418,117 @@ def index_full_layers():
     return [layer(voxels)]
 
 
+def remote_layers():
+    # one voxel in each of the eight blocks around a coarse corner, whose
+    # lower coordinates are even, so the eight blocks belong to eight slices
+    # and 19 of the 27 lookups of every voxel read another slice's row
+    voxels = []
+    for gx in range(4):
+        for gy in range(4):
+            for gz in range(4):
+                corner = (16 * (50 + 2 * gx) + 7, 16 * (20 + 2 * gy) + 7, 16 * (30 + 2 * gz) + 7)
+                for dx in range(2):
+                    for dy in range(2):
+                        for dz in range(2):
+                            voxels.append((corner[0] + dx, corner[1] + dy, corner[2] + dz))
+    return [layer(voxels)]
+
+
+NEIGHBOR_OFFSETS = [(dx, dy, dz) for dz in (-1, 0, 1) for dy in (-1, 0, 1) for dx in (-1, 0, 1)
+                    if (dx, dy, dz) != (0, 0, 0)]
+
+
+def shifted_key(key, offset):
+    return make_key(*(value + step for value, step in zip(key_fields(key), offset)))
+
+
+def corner_row(key, offset):
+    # the row of a block at its face, edge or corner toward offset
+    cx, cy, cz = key_fields(key)
+    low = [6 if step > 0 else 0 if step < 0 else 2 for step in offset]
+    return [(cx * 8 + low[0] + x, cy * 8 + low[1] + y, cz * 8 + low[2] + z)
+            for x in range(2) for y in range(2) for z in range(2)]
+
+
+def displacing_pair(first, gap=64):
+    # two later blocks of the first one's slice that share its way-0 set and
+    # another way-1 set, so the second of them displaces it
+    home = key_owner(first)
+    first0, first1 = key_sets(first)
+    kernel = hash_kernel()
+    for second in range(256):
+        key = key_with(home, first0, second) if second != first1 else None
+        if key is None:
+            continue
+        later = sorted((key ^ element for element in kernel if key_morton(key ^ element) > key_morton(first) + gap),
+                       key=key_morton)
+        if len(later) >= 2:
+            return later[:2]
+    return None
+
+
+def displacement_group(home, code):
+    # a block that will be displaced, with a neighbor block of its own slice
+    # and a face neighbor of another slice, both beside the same corner row
+    while True:
+        first = demorton_key(code)
+        code += 1
+        if key_owner(first) != home or not all(0 < value < 511 for value in key_fields(first)):
+            continue
+        same = [offset for offset in NEIGHBOR_OFFSETS if key_owner(shifted_key(first, offset)) == home]
+        if not same:
+            continue
+        toward = same[0]
+        faces = [tuple(step if axis == index else 0 for index, step in enumerate(toward))
+                 for axis in range(3) if toward[axis]]
+        faces = [face for face in faces if key_owner(shifted_key(first, face)) != home]
+        if not faces:
+            continue
+
+        pair = displacing_pair(first)
+        if pair is not None:
+            return first, toward, faces[0], pair, code
+
+
+def displace_layers():
+    # a displacement in every slice, and lookups into each displaced block
+    # from a block of its own slice and from a block of another slice
+    voxels = []
+    code = key_morton(make_key(96, 96, 96))
+    for home in range(8):
+        first, toward, face, pair, code = displacement_group(home, code)
+        code += 4096
+        row = corner_row(first, toward)
+        voxels += row
+        for offset in (toward, face):
+            voxels += [tuple(value + 2 * step for value, step in zip(voxel, offset)) for voxel in row]
+        voxels += [interior_voxel(key, 0) for key in pair]
+    displaced = layer(voxels)
+
+    # three blocks of each slice in a row, the third displacing the first,
+    # filled in their middle so that every lookup hits; the bench starves
+    # every lane in turn in this layer
+    voxels = []
+    code = key_morton(make_key(160, 160, 160))
+    for home in range(8):
+        while True:
+            first = demorton_key(code)
+            code += 1
+            pair = displacing_pair(first, gap=0) if key_owner(first) == home else None
+            if pair is not None:
+                break
+        for key in [first] + pair:
+            voxels += [block_voxel(key, x, y, z) for x in range(2, 6) for y in range(2, 6) for z in range(2, 6)]
+        code = key_morton(pair[1]) + 1
+
+    # a last block of slice 0, so that slice 7's runs are followed by beats
+    # that back-pressure could hold up
+    while key_owner(demorton_key(code)) != 0:
+        code += 1
+    voxels += [block_voxel(demorton_key(code), x, y, z) for x in range(2, 6) for y in range(2, 6) for z in range(2, 6)]
+    return [displaced, layer(voxels)]
+
+
 def reset_layers(seed):
     return [room(seed, size=(14, 12, 8), furniture=2)]
 
@@ -430,5 +541,7 @@ CASES = {
     "collide": collide_layers,
     "cache": cache_layers,
     "edges": edges_layers,
+    "remote": remote_layers,
+    "displace": displace_layers,
     "reset_layer": lambda: reset_layers(31),
 }

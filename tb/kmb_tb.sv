@@ -104,6 +104,16 @@ module kmb_tb;
   logic [31:0] vox_random = 32'h1;
   longint layer_first_cycle [MAX_LAYERS];
 
+  // intake rate on runs of beats in one coarse block
+  bit layer_dense [MAX_LAYERS];
+  bit intake_closed = 1'b0;
+  logic [35:0] run_key = '0;
+  int run_next = -1;
+  int run_beats = 0;
+  int run_refused = 0;
+  int rate_runs = 0;
+  int rate_worst = 0;
+
   // receiver and link monitor
   int case_serial = 0;
   int monitor_seen_serial = 0;
@@ -119,6 +129,9 @@ module kmb_tb;
   logic [7:0] starve_mask = '0;
   int starve_cycles = 0;
   int starve_left = 0;
+  int turn_layer = -1;
+  int turns_done = 0;
+  longint lane_first_entry [LANE_COUNT];
   bit layer_seen_entry = 1'b0;
   bit credit_spam = 1'b0;
   logic [31:0] credit_random = 32'h2;
@@ -225,6 +238,7 @@ module kmb_tb;
       last_grace = 1'b0;
       clear_left = 0;
       await_reopen = 1'b0;
+      intake_closed = 1'b0;
     end
     draining = lasts_taken > layers_done && !last_grace;
     if (vox_ready === 1'b1) begin
@@ -232,6 +246,7 @@ module kmb_tb;
       else if (after_reset) fail($sformatf("vox_ready rose %0d cycles after the core reset ended, before the clear can have completed", core_high_edges - 2));
       else if (draining) fail("vox_ready is high after the cycle that follows the vox_last beat, before km_done");
       else if (clear_left > 0) fail($sformatf("vox_ready rose %0d cycles after km_done, before the clear can have completed", CLEAR_GUARD - clear_left));
+      if (ready_previous !== 1'b1) intake_closed = 1'b0;
       if (ready_previous !== 1'b1 && await_reopen) begin
         await_reopen = 1'b0;
         if (monitor_layer < MAX_LAYERS) layer_reopen_cycle[monitor_layer] = core_cycle;
@@ -328,7 +343,10 @@ module kmb_tb;
       if (layer_first_entry_cycle < 0) layer_first_entry_cycle = core_cycle;
       last_progress = core_cycle;
       if (lane_count[lane] > expect_count[monitor_layer][lane]) fail($sformatf("layer %0d lane %0d sent more than the %0d entries expected", monitor_layer, lane, expect_count[monitor_layer][lane]));
-      if (lane_count[lane] == 1) lanes_started++;
+      if (lane_count[lane] == 1) begin
+        lanes_started++;
+        lane_first_entry[lane] = core_cycle;
+      end
     end
 
     // throughput window: every lane that has entries in the layer is sending
@@ -357,7 +375,7 @@ module kmb_tb;
     // credits for entries received in earlier cycles
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       bit give;
-      give = held[lane] > 0 && !credit_hold_mask[lane] && !(starve_left > 0 && starve_mask[lane]);
+      give = held[lane] > 0 && !credit_hold_mask[lane] && !(starve_left > 0 && starve_mask[lane]) && !turn_starved(lane);
       if (give && credit_delay_percent > 0) begin
         credit_random = random_next(credit_random);
         give = (credit_random % 100) >= credit_delay_percent;
@@ -369,6 +387,7 @@ module kmb_tb;
       if (arrived[lane]) held[lane]++;
     end
     if (starve_left > 0) starve_left--;
+    check_turn();
 
     // layer end
     if (km_done === 1'b1) begin
@@ -383,6 +402,35 @@ module kmb_tb;
       await_reopen = 1'b1;
     end
     km_done_previous = km_done === 1'b1;
+  endfunction
+
+  // Lane i's turn starts TURN_PERIOD * i cycles after its own first entry,
+  // so the lanes are starved one after another. A window closes one or two
+  // entries, so a starved slice can stop with its entry queue one short of
+  // full. The single credit in the middle of a turn lets one entry out, and
+  // the queue is then seen completely full as well.
+  function automatic longint turn_elapsed(int lane);
+    if (monitor_layer != turn_layer || lane_count[lane] == 0) return -1;
+    return core_cycle - lane_first_entry[lane] - TURN_PERIOD * lane;
+  endfunction
+
+  function automatic bit turn_starved(int lane);
+    longint elapsed;
+    elapsed = turn_elapsed(lane);
+    return elapsed >= 0 && elapsed <= TURN_LENGTH + TURN_TAIL && elapsed != TURN_LENGTH;
+  endfunction
+
+  // a turn only tests the entry queue if the receiver filled up while the
+  // slice still had entries to walk
+  function automatic void check_turn();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      longint elapsed;
+      elapsed = turn_elapsed(lane);
+      if (elapsed != TURN_LENGTH - 1 && elapsed != TURN_LENGTH + TURN_TAIL) continue;
+      if (held[lane] < LINK_CREDITS) fail($sformatf("bench: lane %0d holds %0d entries in its starvation, not %0d", lane, held[lane], LINK_CREDITS));
+      if (lane_count[lane] + TURN_BACKLOG > expect_count[monitor_layer][lane]) fail($sformatf("bench: lane %0d had sent %0d of its %0d entries in its starvation, so its walk was not in flow", lane, lane_count[lane], expect_count[monitor_layer][lane]));
+      if (elapsed == TURN_LENGTH + TURN_TAIL) turns_done++;
+    end
   endfunction
 
   function automatic void finish_layer();
@@ -429,6 +477,8 @@ module kmb_tb;
       vox_data = beat_mem[drive_ptr][63:0];
       vox_last = beat_mem[drive_ptr][64];
 
+      watch_rate(vox_ready === 1'b1 && !core_reset_pending());
+
       // a beat taken before the reset has acted is lost with the layer, so
       // the pointer only moves once the core is out of reset
       if (vox_ready === 1'b1 && !core_reset_pending()) begin
@@ -437,6 +487,8 @@ module kmb_tb;
           layer_last_beat_cycle[drive_layer] = core_cycle;
           lasts_taken++;
           last_grace = 1'b1;
+          intake_closed = 1'b1;
+          close_run();
         end
         drive_ptr++;
         last_progress = core_cycle;
@@ -447,6 +499,54 @@ module kmb_tb;
       vox_data = {vox_random, random_next(vox_random)};
       vox_last = vox_random[7];
     end
+  endfunction
+
+  function automatic logic [35:0] beat_block(int layer, int beat);
+    logic [3:0] tag;
+    logic [1:0] shift;
+    tag = beat_mem[layer_first_beat[layer]][39:36];
+    shift = shift_of_code(stride_mem[layer][2 * tag +: 2]);
+    return {9'(layer), beat_mem[beat][35:27] >> shift, beat_mem[beat][23:15] >> shift, beat_mem[beat][11:3] >> shift};
+  endfunction
+
+  // A run of one block goes to one slice, which takes a voxel a cycle in
+  // its open block. In a layer made only of long runs, every beat of a run
+  // after its first must be taken in the cycle it is offered, but for the
+  // few cycles that a block change can hold up the intake.
+  function automatic void watch_rate(bit taken);
+    logic [35:0] key;
+    if (core_reset_pending()) begin
+      run_beats = 0;
+      run_next = -1;
+      return;
+    end
+    key = beat_block(drive_layer, drive_ptr);
+    if (drive_ptr == run_next && key == run_key) begin
+      if (taken) begin
+        run_beats++;
+        run_next++;
+      end else if (!intake_closed) begin
+        run_refused++;
+        if (run_refused == RATE_SLACK + 1 && layer_dense[drive_layer]) fail($sformatf("intake: beat %0d, %0d beats into a run of one coarse block, was refused in a %0dth cycle with vox_valid high", drive_ptr, run_beats, run_refused));
+      end
+      return;
+    end
+    if (!taken) return;
+    close_run();
+    run_key = key;
+    run_next = drive_ptr + 1;
+    run_beats = 1;
+    run_refused = 0;
+  endfunction
+
+  function automatic void close_run();
+    if (run_beats > 0 && layer_dense[int'(run_key[35:27])]) begin
+      rate_runs++;
+      if (run_refused > rate_worst) rate_worst = run_refused;
+    end
+    run_beats = 0;
+    run_refused = 0;
+    run_next = -1;
   endfunction
 
   function automatic void watch_progress();
@@ -694,6 +794,19 @@ module kmb_tb;
         if (expect_count[layer][lane] % ENTRIES_PER_VOXEL != 0) fail($sformatf("%sexpect.hex: layer %0d lane %0d has %0d entries, not a multiple of 9", base, layer, lane, expect_count[layer][lane]));
       end
     end
+    for (int layer = 0; layer < layer_count; layer++) begin
+      int run;
+      layer_dense[layer] = 1'b1;
+      run = 1;
+      for (int beat = layer_first_beat[layer] + 1; beat <= layer_first_beat[layer + 1]; beat++) begin
+        if (beat < layer_first_beat[layer + 1] && beat_block(layer, beat) == beat_block(layer, beat - 1)) begin
+          run++;
+        end else begin
+          if (run < RATE_RUN) layer_dense[layer] = 1'b0;
+          run = 1;
+        end
+      end
+    end
     $display("case %s: %0d layers, %0d beats", name, layer_count, beat_count);
   endtask
 
@@ -747,6 +860,7 @@ module kmb_tb;
       wait_beats_taken(layer);
     end
     wait_layers_done(layer_count);
+    if (rate_runs > 0) $display("intake: %0d runs of one block in dense layers, at most %0d cycles refused in one", rate_runs, rate_worst);
   endtask
 
   task automatic check_counters(string what);
@@ -773,6 +887,13 @@ module kmb_tb;
     new_case();
     run_layers(1'b0);
     check_counters("after its last layer");
+  endtask
+
+  // every lane starved in turn while the all-hit layer walks
+  task automatic run_displace();
+    turn_layer = 1;
+    run_case("displace", 0, 0, '0, 0);
+    if (turns_done != LANE_COUNT) fail($sformatf("bench: %0d of %0d lanes were starved in turn", turns_done, LANE_COUNT));
   endtask
 
   function automatic real per_kcycle(longint entries, longint cycles);
@@ -1135,6 +1256,8 @@ module kmb_tb;
       "collide": run_case("collide", 10, 20, '0, 0);
       "cache": run_case("cache", 10, 20, '0, 0);
       "edges": run_case("edges", 10, 20, '0, 0);
+      "remote": run_case("remote", 0, 10, '0, 0);
+      "displace": run_displace();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
       "registers": run_registers();

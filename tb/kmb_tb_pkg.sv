@@ -18,6 +18,19 @@ package kmb_tb_pkg;
   localparam int CLEAR_GUARD = 250;
   localparam int ACCESS_HOLDOFF = 32;
 
+  // a run of one coarse block goes to one slice; its block change can hold
+  // up the intake for a few cycles, and after that the run is taken at one
+  // beat a cycle
+  localparam int RATE_RUN = 64;
+  localparam int RATE_SLACK = 5;
+
+  // a starved lane must fill the receiver, the link's buffer and the
+  // slice's entry queue, and still have entries to walk when it ends
+  localparam longint TURN_LENGTH = 64;
+  localparam longint TURN_TAIL = 32;
+  localparam longint TURN_PERIOD = 160;
+  localparam int TURN_BACKLOG = 24;
+
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;

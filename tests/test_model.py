@@ -111,6 +111,81 @@ def test_displacement_in_a_layer():
     assert builder.counters["DROP_WAY"] == 4
 
 
+def run_layers(layers, walk=True):
+    builder = km.KernelMapBuilder(walk=walk)
+    for stride, beats in layers:
+        builder.write_stride(stride)
+        builder.run_layer(beats)
+    return builder
+
+
+def neighbor_blocks(layer):
+    # (walking slice, neighbor's owner, neighbor's key) for every lookup of
+    # a present voxel in another block
+    present = {record["scaled"] for record in layer.beats if record["outcome"] == "numbered"}
+    for home, walked in enumerate(layer.walked):
+        for coords, _ in walked:
+            own = km.split_voxel(*coords)[0]
+            for dz in (-1, 0, 1):
+                for dy in (-1, 0, 1):
+                    for dx in (-1, 0, 1):
+                        neighbor = (coords[0] + dx, coords[1] + dy, coords[2] + dz)
+                        key = km.split_voxel(*neighbor)[0]
+                        if key != own and neighbor in present:
+                            yield home, km.key_owner(key), key
+
+
+class RecordingSlice(km.Slice):
+
+    def __init__(self, number, **options):
+        super().__init__(number, **options)
+        self.moved = []
+
+    def open_block(self, key):
+        occupant = self.ways[0][km.key_sets(key)[0]]
+        before = self.displacements
+        super().open_block(key)
+        if self.displacements != before:
+            self.moved.append(km.entry_key(occupant))
+
+
+def test_displacement_in_every_slice(monkeypatch):
+    monkeypatch.setattr(km, "Slice", RecordingSlice)
+    builder = run_layers(scenes.displace_layers())
+    layer = builder.layers[0]
+    assert builder.counters["DISPLACEMENTS"] == 16
+    assert builder.counters["BLOCKS_DROPPED"] == 0
+    assert all(len(part.moved) == 1 for part in layer.slices + builder.layers[1].slices)
+
+    # each displaced block is looked up from its own slice and from another
+    readers = {part.moved[0]: set() for part in layer.slices}
+    for home, _, key in neighbor_blocks(layer):
+        if key in readers:
+            readers[key].add(home)
+    for part in layer.slices:
+        assert part.number in readers[part.moved[0]]
+        assert readers[part.moved[0]] - {part.number}
+
+
+def test_displace_second_layer_hits():
+    layer = run_layers(scenes.displace_layers()).layers[1]
+    assert not list(neighbor_blocks(layer))
+    assert [len(lane) for lane in layer.entries] == [9 * 256] + [9 * 192] * 7
+    owners = [record["slice"] for record in layer.beats]
+    assert owners == sorted(owners[:-64]) + [0] * 64
+
+
+def test_remote_traffic():
+    layer = run_layers(scenes.remote_layers()).layers[0]
+    pairs = set()
+    remote = 0
+    for home, owner, _ in neighbor_blocks(layer):
+        pairs.add((home, owner))
+        remote += 1
+    assert pairs == {(home, owner) for home in range(8) for owner in range(8) if home != owner}
+    assert remote == 7 * 512
+
+
 # intake drops
 
 def test_intake_drops():
