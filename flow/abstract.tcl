@@ -33,5 +33,5 @@ if { $stage eq "6_route" } {
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 
 if { $corner eq "SS" } {
-  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+  write_abstract_lef -edge_detail $abstract_edge_detail $results/$level.lef
 }

@@ -78,3 +78,8 @@ set hold_margin 10
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
 # The rows mix threshold voltages, and the filler must match its neighbors' implant.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# abstract
+# The parent reaches the pins from outside the edge, so the view keeps the real shapes
+# near the edge and blocks the rest of each layer.
+set abstract_edge_detail 2.0
