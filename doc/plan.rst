@@ -456,10 +456,32 @@ edge margin                  5 um x,   pin access and the supply ring
                              10 um y
 ===========================  ========  ====================================
 
-The die is then about 735 um wide and 364 um tall, 2.0 to 1. Its exact size
-is the one that the floorplan stage reports. Routing uses M1 to M7, and
-power uses an M8 and M9 mesh of 1.6 um straps at a 25 um pitch, which
-reaches the slices' M6 pins through M7 straps at a 10.8 um pitch.
+The outline follows from these items. The width is fixed by the two rows of
+four slices and the column, and the height by the two rows and the band:
+
+=========================  =============================================  ==========
+dimension                  sum                                            um
+=========================  =============================================  ==========
+width                      4 slices (4 x 155.52), channels (10 + 12 +     about 729
+                           10), slice halos, column 65, edge margins 2 x 5
+height                     2 slices (2 x 137.16), band 70,                about 364
+                           edge margins 2 x 10
+=========================  =============================================  ==========
+
+The column must hold the 60 um keep-out with room for the PLL's clearance, so
+it is 65 um wide, and that makes the narrowest width about 729 um. A 2 to 1
+outline then asks for a height of about 365 um, which leaves 70 um for the
+band. The band's own need is far less. The top's cells took 9,742 um2 after
+routing in run top-r1 of the run table, about a fifth of the band, and the rest
+carries the crossbar's and link's wires between the rows.
+
+After the placement grid, the site rows and the 0.432 um slice step, the
+floorplan stage reports a die of 734.43 x 364.51 um, 2.01 to 1, with an area
+of 0.268 mm2.
+
+Routing uses M1 to M7, and power uses an M8 and M9 mesh of 1.6 um straps at
+a 25 um pitch, which reaches the slices' M6 pins through M7 straps at a
+10.8 um pitch.
 
 =================================================  =====  ======================================
 pins                                               edge   place
