@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all FORCE four-state ci ci-signoff ci-early ci-checks test slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow
+.PHONY: all FORCE four-state ci ci-signoff ci-early ci-checks test slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow \
+  signoff floorplan-checks slvt-check slice-layout top-layout
 .PHONY: $(foreach stage,synth floorplan pdn place abstract equiv cts route gds layout,slice-$(stage) top-$(stage))
 
 THREADS ?= 8
@@ -267,6 +268,29 @@ ci-checks: slice-place
 	python3 scripts/check_floorplan.py $(SLICE)/4_place.def --settings flow/kmb_slice.cfg.tcl $(SLICE_LEF_ARGS)
 	python3 scripts/slvt_share.py $(SLICE)/4_place.def $(TOP)/1_synth.v
 
+# Whole sign-off, outside CI: every level from its sources to GDS, the sign-off command on each
+# level with its figures recorded, then the project's own checks. Every part runs, and any
+# failure fails the target at the end.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := floorplan-checks slvt-check four-state scan-shift flat-timing
+
+signoff:
+	$(MAKE) slice-layout
+	status=0; \
+	signoff run signoff/kmb_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) top-layout || status=1; \
+	signoff run signoff/kmb_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
+	exit $$status
+
+floorplan-checks: slice-layout top-route
+	python3 scripts/check_floorplan.py $(SLICE)/4_place.def --settings flow/kmb_slice.cfg.tcl $(SLICE_LEF_ARGS)
+	python3 scripts/check_floorplan.py $(TOP)/6_route.def --settings flow/kmb_top.cfg.tcl $(SLICE_LEF_ARGS) \
+	  --lef $(SLICE)/kmb_slice.lef
+
+slvt-check: slice-route top-route
+	python3 scripts/slvt_share.py $(SLICE)/6_route.def $(TOP)/6_route.def
+
 # Each lane count is synthesized in a folder of its own, so the three can run side by side.
 TRIAL_THREADS ?= 2
 lanes-trial: lanes-trial-2 lanes-trial-3 lanes-trial-4
@@ -287,3 +311,56 @@ four-state:
 	printf '%s\n' tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/kmb_reset_tb.sv >> build/four_state/files.f
 	$(call run_four_state,build/four_state/files.f,kmb_reset_tb,build/four_state/sim.log)
 	grep -x 'FOUR-STATE PASS' build/four_state/sim.log
+
+# flat timing across the hierarchy on both levels' routed netlists and parasitics,
+# one session a corner, since the views and the arrivals of several corners mix
+FLAT := build/flat
+FLAT_THREADS ?= 3
+FLAT_SKEW_LIMIT := 100
+FLAT_RUNS := SS.func SS.shift FF.func FF.shift TT.func
+FLAT_LOGS = $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).log)
+flat_corner = $(word 1,$(subst ., ,$(1)))
+flat_mode = $(word 2,$(subst ., ,$(1)))
+flat_checks = $(strip $(if $(filter SS FF,$(call flat_corner,$(1))),timing) $(if $(filter func,$(call flat_mode,$(1))),skew))
+
+.PHONY: flat-timing
+flat-timing:
+	$(MAKE) -k $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).pass) || { grep -H -x 'FLAT TIMING [A-Z]*' $(FLAT_LOGS); exit 1; }
+	grep -H -x 'FLAT TIMING PASS' $(FLAT_LOGS)
+
+$(FLAT)/%.pass: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) CHECKS="$(call flat_checks,$*)" \
+	LIBS="$(LIB_$(call flat_corner,$*)) $(SRAM_LIB)" SDC=$(call sdc_file,kmb_top,$(call flat_mode,$*)) \
+	TOP_NETLIST=$(TOP)/6_route.v TOP_SPEF=$(TOP)/6_route.spef SLICE_NETLIST=$(SLICE)/6_route.v SLICE_SPEF=$(SLICE)/6_route.spef \
+	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(FLAT)/$*.rpt \
+	$(call run_timing,scripts/flat_timing.tcl,$(FLAT)/$*.log,$(FLAT_THREADS))
+	grep -x 'FLAT TIMING PASS' $(FLAT)/$*.log > $@
+
+# scan shift simulation of the routed netlists, which are read as they are and never rebuilt from here
+SCAN_OUT ?= build/scan
+SCAN_SEED ?= 1
+SCAN_THREADS ?= 3
+SCAN_FLAGS ?=
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+kmb_slice_SCAN_NETLISTS = $(SLICE)/6_route.v
+kmb_top_SCAN_NETLISTS = $(TOP)/6_route.v $(SLICE)/6_route.v
+kmb_slice_SCAN_REPORTS = kmb_slice=$(SLICE)/4_place.chains.rpt
+kmb_top_SCAN_REPORTS = kmb_top=$(TOP)/4_place.chains.rpt kmb_slice=$(SLICE)/4_place.chains.rpt
+kmb_slice_SCAN_SETTINGS = kmb_slice=flow/kmb_slice.cfg.tcl
+kmb_top_SCAN_SETTINGS = kmb_top=flow/kmb_top.cfg.tcl kmb_slice=flow/kmb_slice.cfg.tcl
+
+.PHONY: scan-shift slice-scan-shift top-scan-shift
+scan-shift: slice-scan-shift top-scan-shift
+slice-scan-shift: scan-shift-kmb_slice
+top-scan-shift: scan-shift-kmb_top
+
+scan-shift-%: FORCE
+	python3 scripts/scan_shift.py generate --level $* $(addprefix --netlist ,$($*_SCAN_NETLISTS)) \
+	  --sdc $(call sdc_file,$*,shift) --cell-models $(CELL_MODELS) --models $(SRAM_MODELS) \
+	  $(addprefix --report ,$($*_SCAN_REPORTS)) $(addprefix --settings ,$($*_SCAN_SETTINGS)) \
+	  --seed $(SCAN_SEED) $(SCAN_FLAGS) --out $(SCAN_OUT)/$*
+	$(call run_scan_shift,$(SCAN_OUT)/$*/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_SEED),$(SCAN_THREADS),$(SCAN_OUT)/$*/sim.log)
+	python3 scripts/scan_shift.py check --out $(SCAN_OUT)/$*
