@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all FORCE four-state ci ci-signoff ci-early ci-checks test slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow \
-  signoff floorplan-checks slvt-check slice-layout top-layout
+  signoff floorplan-checks slvt-check slice-layout top-layout handoff
 .PHONY: $(foreach stage,synth floorplan pdn place abstract equiv cts route gds layout,slice-$(stage) top-$(stage))
 
 THREADS ?= 8
@@ -211,6 +211,38 @@ $(TOP)/5_cts.inputs: $(SLICE)/routed_views
 $(SLICE)/routed_views: $(SLICE)/kmb_slice.lef $(SLICE)/6_route.gds
 	grep -q '6_route.odb' $(SLICE)/abstract.inputs || { echo 'the slice views come from its placement: run make slice-layout first'; exit 1; }
 	cat $(SLICE)/abstract.inputs > $@
+
+# The top's views for the chip, from its routed database, one session a corner
+$(TOP)/abstract.inputs: $(TOP)/6_route.odb FORCE
+	$(call stamp,$(TOP)/6_route.odb $(TOP)/6_route.spef $(call sdc_files,kmb_top) flow/setup.tcl flow/abstract.tcl \
+	  flow/kmb_top.cfg.tcl tools/tools.mk $(foreach corner,SS TT FF,$(kmb_top_MACRO_LIBS_$(corner))),\
+	  $(PNR_VERSION) $(PLATFORM_SUM) $(THREADS))
+
+$(TOP)/kmb_top.lef: $(TOP)/abstract.inputs
+	$(foreach corner,SS TT FF,\
+	  LEVEL=kmb_top RESULTS_DIR=$(TOP) FLOW_DIR=flow CORNER=$(corner) ABSTRACT_STAGE=6_route \
+	  MACRO_LEFS="$(kmb_top_MACRO_LEFS)" MACRO_LIBS="$(kmb_top_MACRO_LIBS_$(corner))" \
+	  SDC_FUNC=$(call sdc_file,kmb_top,func) \
+	  $(call run_layout,flow/abstract.tcl,$(TOP)/abstract_$(corner).log);)
+
+$(TOP)/kmb_top_SS.lib $(TOP)/kmb_top_TT.lib $(TOP)/kmb_top_FF.lib: $(TOP)/kmb_top.lef
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and the mode constraints.
+# The top's GDS holds the slices' layout.
+HANDOFF := build/handoff
+handoff_files = $(BUILD)/$(1)/6_route.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) \
+  $(BUILD)/$(1)/6_route.v $(BUILD)/$(1)/6_route.spef $(call sdc_files,$(1))
+
+handoff: top-layout $(TOP)/kmb_top.lef
+	rm -rf $(HANDOFF)
+	$(foreach level,kmb_slice kmb_top,\
+	  mkdir -p $(HANDOFF)/$(level) && \
+	  cp $(call handoff_files,$(level)) $(HANDOFF)/$(level)/ && \
+	  mv $(HANDOFF)/$(level)/6_route.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  mv $(HANDOFF)/$(level)/6_route.v $(HANDOFF)/$(level)/$(level).v && \
+	  mv $(HANDOFF)/$(level)/6_route.spef $(HANDOFF)/$(level)/$(level).spef;)
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
 
 # targets
 slice: slice-place slice-abstract

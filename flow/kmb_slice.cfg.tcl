@@ -58,6 +58,7 @@ set m6_offset 0.513
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_L
+set max_fanout 24
 set place_density 0.62
 set routing_layers M2-M6
 set clock_routing_layers M4-M6

@@ -48,6 +48,7 @@ set mesh_pitch 25.0
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_L
+set max_fanout 24
 set place_density 0.5
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
@@ -68,3 +69,6 @@ set hold_margin 10
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # The rows mix threshold voltages, and the filler must match its neighbors' implant.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# abstract
+set abstract_edge_detail 2.0

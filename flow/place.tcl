@@ -14,7 +14,10 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 buffer_ports -buffer_cell $port_buffer
 global_placement -incremental -density $place_density
 
+# The scan enable reached 60 loads from one buffer, 2 ps over the slew limit once routed,
+# so a fanout bound makes repair build it a tree.
 estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
 repair_design
 detailed_placement
 

@@ -72,6 +72,15 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift each reset input still reaches only the first stage of its synchronizer, whose second stage is on a chain"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "vox_data[40]", "vox_data[41]", "vox_data[42]", "vox_data[43]", "vox_data[44]", "vox_data[45]", "vox_data[46]", "vox_data[47]", "vox_data[48]", "vox_data[49]", "vox_data[50]", "vox_data[51]",
+  "vox_data[52]", "vox_data[53]", "vox_data[54]", "vox_data[55]", "vox_data[56]", "vox_data[57]", "vox_data[58]", "vox_data[59]", "vox_data[60]", "vox_data[61]", "vox_data[62]", "vox_data[63]",
+  "scan_mode",
+]
+reason = "voxel bits 40 to 63 are zero by the interface and unused; scan_mode is the chip's test-mode input, which the block needs for nothing because every register resets synchronously through its scan flop's data input"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
