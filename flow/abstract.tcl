@@ -32,6 +32,8 @@ if { $stage eq "6_route" } {
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 
+# Shapes near the edge are written as drawn. Merged into wide blocks, they brought the wide-metal
+# spacing rules to the pins, and the parent's wires beside a pin broke them.
 if { $corner eq "SS" } {
-  write_abstract_lef -edge_detail $abstract_edge_detail $results/$level.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail $abstract_edge_detail $results/$level.lef
 }

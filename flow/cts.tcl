@@ -90,7 +90,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -59,6 +59,7 @@ set m6_offset 0.513
 # placement
 set port_buffer BUFx4_ASAP7_75t_L
 set max_fanout 24
+set slew_margin 0
 set place_density 0.62
 set routing_layers M2-M6
 set clock_routing_layers M4-M6
@@ -71,7 +72,9 @@ set clock_max_skew 30
 set clock_max_slew 45
 set detached_clock_masters {fakeram_*}
 set macro_clock_pin clk
-set memory_clock_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 took 75 ps into the 25 fF clock pin at the slow corner and clocked the memories 30 to
+# 45 ps after the flops, which the view then gave as the slice's latest clock-tree path.
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_offset 3.0
 set hold_margin 10
 

@@ -49,6 +49,9 @@ set mesh_pitch 25.0
 # placement
 set port_buffer BUFx4_ASAP7_75t_L
 set max_fanout 24
+# Slew is repaired to 10% under its limit at the top, because its long routed wires added
+# up to 45 ps on nets that had been repaired exactly to it.
+set slew_margin 10
 set place_density 0.5
 set routing_layers M2-M7
 set clock_routing_layers M4-M7

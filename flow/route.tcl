@@ -21,7 +21,7 @@ foreach corner $::env(CORNERS) {
   puts [format "global route %s setup %.1f ps hold %.1f ps" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
