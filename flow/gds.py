@@ -44,5 +44,55 @@ unexpected = [name for name in empty if not name.startswith("fakeram_")]
 if unexpected:
     sys.exit(f"no layout for {' '.join(unexpected)}")
 
+# The reader mirrors a flipped block about its placement point instead of within its outline,
+# which put the lower row of slices 137 um below the die. Blocks are therefore placed again
+# from the DEF, each with its outline's lower-left corner on the placement point.
+sizes = {}
+for path in arguments.lef:
+    macro = None
+    block = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, block = words[1], False
+            elif words[:2] == ["CLASS", "BLOCK"]:
+                block = True
+            elif words[:1] == ["SIZE"] and macro and block:
+                sizes[macro] = (float(words[1]), float(words[3]))
+
+placements = []
+with open(arguments.def_file) as source:
+    text = source.read()
+units = float(text.split("UNITS DISTANCE MICRONS", 1)[1].split()[0])
+components = text.split("\nCOMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
+for entry in components.split(";"):
+    words = entry.replace("(", " ").replace(")", " ").split()
+    if len(words) < 3 or words[0] != "-" or words[2] not in sizes:
+        continue
+    status = next(index for index, word in enumerate(words) if word in ("PLACED", "FIXED"))
+    x, y = float(words[status + 1]) / units, float(words[status + 2]) / units
+    placements.append((words[1], words[2], x, y, words[status + 3]))
+
+for instance in list(top.each_inst()):
+    if instance.cell.name in sizes:
+        instance.delete()
+for name, master, x, y, orientation in placements:
+    width, height = sizes[master]
+    transforms = {
+        "N": db.DCplxTrans(1, 0, False, x, y),
+        "S": db.DCplxTrans(1, 180, False, x + width, y + height),
+        "FN": db.DCplxTrans(1, 180, True, x + width, y),
+        "FS": db.DCplxTrans(1, 0, True, x, y + height),
+    }
+    if orientation not in transforms:
+        sys.exit(f"{name}: orientation {orientation} is not handled")
+    transform = transforms[orientation]
+    outline = transform * db.DBox(0, 0, width, height)
+    if abs(outline.left - x) > 1e-6 or abs(outline.bottom - y) > 1e-6:
+        sys.exit(f"{name}: outline {outline} does not start at {x} {y}")
+    top.insert(db.DCellInstArray(design.cell(master).cell_index(), transform))
+    print(f"{name} {master} {orientation} at {x:.3f} {y:.3f}, outline {outline}")
+
 design.write(arguments.out)
 print(f"wrote {arguments.out}")
