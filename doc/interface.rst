@@ -41,6 +41,11 @@ Every input goes straight to a register, and every output comes straight
 from one, so a port's timing is that of one flip-flop and its wire. In the
 ``func`` mode ``scan_en`` and ``scan_mode`` are 0.
 
+Each reset input must be held low for at least three rising edges of its own
+clock. The slices take the core reset one cycle after the top, so a shorter
+pulse can leave the two levels out of reset at different edges, and an entry,
+request or credit of the aborted layer can then reach the next one.
+
 Voxel stream
 ============
 

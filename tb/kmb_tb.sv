@@ -993,6 +993,27 @@ module kmb_tb;
     if (vox_ready !== 1'b0) fail("bench: the clear had ended before the mid-clear reset");
     core_reset_restart(1'b0);
     check_counters("after a core reset in mid-clear");
+
+    // shortest reset in mid-walk
+    // The slices take the reset one cycle after the top, so with the pin low
+    // for SHORT_RESET edges the two levels are in reset together for only
+    // two cycles, while entries, requests and responses cross between them.
+    wait_ready("after the layer");
+    new_case();
+    csr_write(REG_STRIDE, stride_with_pattern(0, 32'h5555_5555));
+    start_layer(0);
+    wait_beats_taken(0);
+    while (layer_entries < layer_expected_entries(0) / 4 && layers_done == 0) core_step();
+    if (layers_done != 0) fail("bench: the layer finished before the short reset");
+    $display("core reset of %0d cycles in mid-walk after %0d entries", SHORT_RESET, layer_entries);
+    core_reset_assert();
+    credit_spam = 1'b1;
+    core_step(SHORT_RESET);
+    credit_spam = 1'b0;
+    core_rst_n = 1'b1;
+    new_case();
+    run_layers(1'b0);
+    check_counters("after a short core reset in mid-walk");
   endtask
 
   // register reset alone, and register accesses that meet a core reset

@@ -18,6 +18,11 @@ package kmb_tb_pkg;
   localparam int CLEAR_GUARD = 250;
   localparam int ACCESS_HOLDOFF = 32;
 
+  // core_rst_n is held low for this many core_clk edges in the short reset.
+  // Three is the fewest for which the receiver, reset with the pin, cannot
+  // count an entry that the link sends before its own reset acts.
+  localparam int SHORT_RESET = 3;
+
   // a run of one coarse block goes to one slice; its block change can hold
   // up the intake for a few cycles, and after that the run is taken at one
   // beat a cycle
