@@ -283,10 +283,10 @@ test:
 # The two levels share the cores, so their bench and mutant runs go side by side.
 ci-signoff:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/kmb_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/kmb_slice > $(CI_OUT)/kmb_slice.log 2>&1 & \
+	signoff run signoff/kmb_slice.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/kmb_slice > $(CI_OUT)/kmb_slice.log 2>&1 & \
 	slice_job=$$!; \
 	top_status=0; \
-	signoff run signoff/kmb_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/kmb_top > $(CI_OUT)/kmb_top.log 2>&1 || top_status=$$?; \
+	signoff run signoff/kmb_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/kmb_top > $(CI_OUT)/kmb_top.log 2>&1 || top_status=$$?; \
 	slice_status=0; \
 	wait $$slice_job || slice_status=$$?; \
 	cat $(CI_OUT)/kmb_slice.log $(CI_OUT)/kmb_top.log; \
