@@ -1,0 +1,19 @@
+name,figure,value
+kmb_slice,bench_cycles,18331
+kmb_slice,bench_layer0_voxels_per_kcycle,462.3
+kmb_slice,bench_layer0_window_end_ns,9119.9
+kmb_slice,bench_layer0_window_start_ns,4634.6
+kmb_slice,bench_room_voxels_per_kcycle,220.7
+kmb_slice,bench_voxels_per_kcycle,888.9
+kmb_slice,cell_area_um2,5564.12
+kmb_slice,core_area_um2,21331.1
+kmb_slice,die_area_um2,21331.1
+kmb_slice,excepted_endpoints,0
+kmb_slice,exceptions,2
+kmb_slice,hold_slack_ns,0.001235
+kmb_slice,period_ns,1.176
+kmb_slice,power_mw,46.8227
+kmb_slice,setup_slack_ns,0.03798
+kmb_slice,synth_cells,29106
+kmb_slice,timed_endpoints,29690
+kmb_slice,wire_length_um,291198
