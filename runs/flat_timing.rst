@@ -121,6 +121,33 @@ the earliest early arrival at FF to the latest late arrival at SS. At one
 corner the top's tree is balanced to the slices' insertion delay within the
 limit, so no change follows from this run.
 
+Final layout
+============
+
+The tables above come from the first run, on the layout of commit 907cbef,
+whose top still had 69 router violations. The run was repeated on the
+layout of the first full pass (flow scripts of commit 3f7d565, run flat1 in
+the run table), and all five sessions passed again, in 97 s.
+
+======  =====  =========  ===  ========  ===  ===========================
+corner  mode   setup WNS  TNS  hold WNS  TNS  ``core_clk`` arrival spread
+======  =====  =========  ===  ========  ===  ===========================
+SS      func   +50.7      0    +0.4      0    51.6
+SS      shift  +709.7     0    +0.4      0    --
+TT      func   --         --   --        --   34.0
+FF      func   +354.0     0    +0.7      0    31.4
+FF      shift  +954.9     0    +0.7      0    --
+======  =====  =========  ===  ========  ===  ===========================
+
+The worst setup path at SS now lies inside slice 4, from
+``u_walk.u_issue.window_q[2]`` to ``u_walk.u_issue.port_owner[4]``, and the
+worst hold path runs from ``scan_in[34]`` into the distributor. Across the
+slice ports the worst paths leave 108.2 ps of setup and 81.9 ps of hold at
+SS, and 34.1 ps of hold at FF. The earliest register is a memory's clock pin
+in slice 3 at SS and a register of slice 1 at FF, and the latest a register
+of the top (``u_register_file`` at SS and TT, ``u_link`` at FF). Hold at SS
+is 0.4 ps, thinner than either level's own run shows.
+
 Failing inputs
 ==============
 
