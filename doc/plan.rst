@@ -463,9 +463,10 @@ four slices and the column, and the height by the two rows and the band:
 dimension                  sum                                            um
 =========================  =============================================  ==========
 width                      4 slices (4 x 155.52), channels (10 + 12 +     about 729
-                           10), slice halos, column 65, edge margins 2 x 5
-height                     2 slices (2 x 137.16), band 70,                about 364
-                           edge margins 2 x 10
+                           10), slice halos, column 65, edge margins
+                           (2 x 5)
+height                     2 slices (2 x 137.16), band 70, edge margins   about 364
+                           (2 x 10)
 =========================  =============================================  ==========
 
 The column must hold the 60 um keep-out with room for the PLL's clearance, so

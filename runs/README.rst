@@ -3,20 +3,34 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off command that decided
-something. Stages after placement have not run yet, so hold, overflow and DRC
-are open for every row. Timing is at SS with ideal clocks, 5% OCV and the
-35 ps setup uncertainty.
+something. Placement rows are timed at SS with ideal clocks, 5% OCV and the
+35 ps setup uncertainty. Routed rows give the flow's own SS setup and FF hold
+on extracted wires, and sign-off rows the sign-off command's worst setup and
+hold over every corner and mode. Overflow is the global route's, in tracks,
+and DRC the detailed route's violations.
 
-==========  =========  ===========  ============  =========  ==========  ====  ========  ===  ===================  ===============================
-run         commit     level        stage         WNS (ps)   TNS (ps)    hold  overflow  DRC  area                 record
-==========  =========  ===========  ============  =========  ==========  ====  ========  ===  ===================  ===============================
-lanes3-p    3dc4eb3    kmb_slice    placement     +89.9      0           --    --        --   158.1 x 126.4 um     First placement
-lanes3-t    3dc4eb3    kmb_top      placement     +112.3     0           --    --        --   744.8 x 342.9 um     First placement
-lanes4-p    d06c7b6    kmb_slice    placement     +79.4      0           --    --        --   155.5 x 137.2 um     First placement
-lanes4-t    d06c7b6    kmb_top      placement     +118.5     0           --    --        --   734.4 x 364.5 um     First placement
-bench4      383d854    kmb_top      bench         --         --          --    --        --   --                   First bench and mutant runs
-mutants3    3dc4eb3    kmb_top      mutants       --         --          --    --        --   --                   First bench and mutant runs
-==========  =========  ===========  ============  =========  ==========  ====  ========  ===  ===================  ===============================
+==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
+run         commit     level        stage         WNS (ps)   TNS (ps)    hold  overflow  DRC     area                 record
+==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
+lanes3-p    3dc4eb3    kmb_slice    placement     +89.9      0           --    --        --      158.1 x 126.4 um     First placement
+lanes3-t    3dc4eb3    kmb_top      placement     +112.3     0           --    --        --      744.8 x 342.9 um     First placement
+lanes4-p    d06c7b6    kmb_slice    placement     +79.4      0           --    --        --      155.5 x 137.2 um     First placement
+lanes4-t    d06c7b6    kmb_top      placement     +118.5     0           --    --        --      734.4 x 364.5 um     First placement
+bench4      383d854    kmb_top      bench         --         --          --    --        --      --                   First bench and mutant runs
+mutants3    3dc4eb3    kmb_top      mutants       --         --          --    --        --      --                   First bench and mutant runs
+slice-r1    3f7d565    kmb_slice    route         +28.6      0           +7.0  12        0       155.5 x 137.2 um     First full pass
+top-r0      f4a21e2    kmb_top      route         --         --          --    --        7741    734.4 x 364.5 um     First full pass
+top-r1      907cbef    kmb_top      route         +76.3      0           +1.5  --        69      734.4 x 364.5 um     First full pass
+top-r2      3f7d565    kmb_top      route         +61.7      0           +2.9  35        0       734.4 x 364.5 um     First full pass
+slice-so1   0481205    kmb_slice    sign-off      +38.0      0           +1.2  --        0       155.5 x 137.2 um     First full pass
+top-so1     0481205    kmb_top      sign-off      +72.0      0           +7.8  --        4800    734.4 x 364.5 um     First full pass
+flat1       0481205    both         flat timing   +50.7      0           +0.4  --        --      --                   Flat timing across the slices
+scan1       0481205    both         scan shift    --         --          --    --        --      --                   Scan shift simulation
+freeze      383d854    both         coverage      --         --          --    --        --      --                   RTL freeze
+==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
 
-The records are the Lane trial, First placement, and First bench and mutant
-runs, each in this folder under its title.
+The records are the Lane trial, First placement, First bench and mutant
+runs, First full pass, Flat timing across the slices, Scan shift simulation
+and RTL freeze, each in this folder under its title. ``signoff.csv`` holds
+the figures that the sign-off command recorded on each level's last whole
+run.
