@@ -26,6 +26,7 @@ slice-so1   0481205    kmb_slice    sign-off      +38.0      0           +1.2  -
 top-so1     0481205    kmb_top      sign-off      +72.0      0           +7.8  --        4800    734.4 x 364.5 um     First full pass
 flat1       0481205    both         flat timing   +50.7      0           +0.4  --        --      --                   Flat timing across the slices
 scan1       0481205    both         scan shift    --         --          --    --        --      --                   Scan shift simulation
+fourstate   2176fe3    kmb_top      four-state    --         --          --    --        --      --                   --
 freeze      383d854    both         coverage      --         --          --    --        --      --                   RTL freeze
 ==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
 
@@ -33,4 +34,6 @@ The records are the Lane trial, First placement, First bench and mutant
 runs, First full pass, Flat timing across the slices, Scan shift simulation
 and RTL freeze, each in this folder under its title. ``signoff.csv`` holds
 the figures that the sign-off command recorded on each level's last whole
-run.
+run. The four-state reset simulation (``make four-state``) has no record of
+its own: it printed FOUR-STATE PASS, with no control output unknown after
+reset.
