@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram_256x128 = 5.0
+
+# outline at RTL freeze: 54% starting utilization with four lanes
+[[goal]]
+figure = "die_area_um2"
+max = 21400

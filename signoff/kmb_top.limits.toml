@@ -72,3 +72,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_voxels_per_kcycle"
 min = 888
+
+# outline at RTL freeze: slices at 54% starting utilization, two rows with
+# their band, the north-east column and the keep-out, about 2 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 268000
