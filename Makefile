@@ -184,9 +184,11 @@ runs/%_routed.png: $(BUILD)/%/6_route.odb
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$($*_MACRO_LEFS)" DEF=$(BUILD)/$*/6_route.def IMAGE=$@ WIDTH=$(if $(filter kmb_top,$*),1200,600) \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
 
-# The slice's views come from its routed database once that is newer than its placement,
-# and else from the placement, which is what CI builds. One session a corner.
-abstract_stage = $(shell test $(SLICE)/6_route.odb -nt $(SLICE)/4_place.odb && echo 6_route || echo 4_place)
+# The slice's views come from its routed database when that was built from the present
+# placement, by content, and else from the placement, which is what CI builds. One session a corner.
+stamped = grep -qF "$$(sha256sum < $(1) | cut -c1-64)" $(2)
+abstract_stage = $(shell test -f $(SLICE)/6_route.odb && $(call stamped,$(SLICE)/4_place.odb,$(SLICE)/5_cts.inputs) \
+  && $(call stamped,$(SLICE)/5_cts.odb,$(SLICE)/6_route.inputs) && echo 6_route || echo 4_place)
 
 $(SLICE)/abstract.inputs: $(SLICE)/4_place.odb FORCE
 	$(call stamp,$(SLICE)/$(abstract_stage).odb $(if $(filter 6_route,$(abstract_stage)),$(SLICE)/6_route.spef) \
