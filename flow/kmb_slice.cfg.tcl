@@ -41,7 +41,7 @@ set pin_groups {
 set scan_clocks {core_clk {0 1 2 3}}
 set scan_enable scan_en
 set scan_exclude {*stage1_q*}
-set scan_chain_limit 1100
+set scan_chain_limit 1750
 
 # power grid
 set grid_pin_layer M6

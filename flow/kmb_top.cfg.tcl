@@ -29,7 +29,7 @@ set asynchronous_inputs {core_rst_n reg_rst_n u_core_reset_sync.stage1_q*/D u_re
 set scan_clocks {core_clk {32 33 34 35 36 37 38 39} reg_clk {40}}
 set scan_enable scan_en
 set scan_exclude {*stage1_q*}
-set scan_chain_limit 1100
+set scan_chain_limit 1750
 
 # power grid
 set grid_pin_layer M9

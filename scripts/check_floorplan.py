@@ -8,8 +8,10 @@ from collections import deque
 from pathlib import Path
 
 TARGETS = {
-    "kmb_slice": {"utilization": 0.54, "utilization_window": 0.04, "top_layer": "M6", "supply_layer": "M6", "chains": 4},
-    "kmb_top": {"top_layer": "M7", "supply_layer": "M9", "chains": 41, "keepout_um": 60.0, "channel_um": 12.0,
+    "kmb_slice": {"utilization": 0.54, "utilization_window": 0.04, "top_layer": "M6", "supply_layer": "M6", "chains": 4,
+                  "chain_length": 1750},
+    "kmb_top": {"top_layer": "M7", "supply_layer": "M9", "chains": 41, "chain_length": 1750, "keepout_um": 60.0,
+                "channel_um": 12.0,
                 "aspect": (1.8, 2.2), "slice": "kmb_slice"},
 }
 TOP_PIN_SIDES = {
@@ -786,7 +788,7 @@ def check_chains(design, targets, settings, report):
             return bit(pin)[0] == "scan_out"
         return pin == "SI" or netlist.is_block(instance) and bit(pin)[0] == "scan_in"
 
-    on_chain, broken, lengths = set(), [], []
+    on_chain, broken, lengths, own_lengths = set(), [], [], []
     for index, port in inputs:
         clock, nets, length = domains.get(index), [design.pins[port]["net"]], 0
         while True:
@@ -815,8 +817,15 @@ def check_chains(design, targets, settings, report):
             else:
                 nets = [netlist.net_of.get((instance, output)) for output in netlist.outputs(instance)]
         lengths.append(length)
+        if index in domains:
+            own_lengths.append(length)
     report.item("chains/stitched", not broken and bool(inputs), "; ".join(broken[:5]) or
                 f"{len(inputs)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} cells, each in one clock domain")
+    # a chain through a slice counts the slice as one cell, so only the level's own chains are measured here
+    bound, limit = targets["chain_length"], int(setting(settings, "scan_chain_limit"))
+    longest = max(own_lengths, default=0)
+    report.item("chains/length", bool(own_lengths) and longest <= bound and limit <= bound,
+                f"longest chain {longest} flip-flops, stitch limit {limit}, bound {bound}")
     missing = [name for name, (master, _) in design.components.items() if SEQUENTIAL.match(master) and name not in on_chain
                and not any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)]
     report.item("chains/flops", not missing, f"{len(missing)} flip-flops on no chain: {', '.join(sorted(missing)[:5])}" if missing

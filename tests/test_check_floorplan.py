@@ -131,3 +131,29 @@ def test_missing_setting_fails(tmp_path):
     settings.write_text((CASES / "kmb_slice.cfg.tcl").read_text().replace("set scan_enable scan_en\n", ""))
     code, output = run(CASES / "kmb_slice.def", settings)
     assert code == 2 and "scan_enable" in output, output
+
+
+def test_slice_stitch_limit_over_bound(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text((CASES / "kmb_slice.cfg.tcl").read_text().replace("scan_chain_limit 1750", "scan_chain_limit 1800"))
+    code, output = run(CASES / "kmb_slice.def", settings)
+    assert code == 1 and failed(output) == {"chains/length"}, output
+
+
+def test_chain_longer_than_bound():
+    # the cases' chains are short, so the bound is lowered below them in the same process
+    lefs = [argument for name in KIT_LEFS for argument in ("--lef", str(PLATFORM / name))]
+    program = ("import sys; sys.path.insert(0, sys.argv.pop(1)); import check_floorplan as check; "
+               "check.TARGETS['kmb_slice']['chain_length'] = 2; sys.exit(check.main())")
+    done = subprocess.run([sys.executable, "-c", program, str(SCRIPT.parent), str(CASES / "kmb_slice.def"),
+                           "--settings", str(CASES / "kmb_slice.cfg.tcl"), *lefs, "--lef", str(CASES / "kmb_slice.lef")],
+                          capture_output=True, text=True)
+    output = done.stdout + done.stderr
+    assert done.returncode == 1 and "chains/length" in failed(output) and "longest chain 3 flip-flops" in output, output
+
+
+def test_missing_chain_limit_fails(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text((CASES / "kmb_slice.cfg.tcl").read_text().replace("set scan_chain_limit 1750\n", ""))
+    code, output = run(CASES / "kmb_slice.def", settings)
+    assert code == 2, output

@@ -8,3 +8,4 @@ set clock_routing_layers M4-M6
 set scan_clocks {core_clk {0 1 2 3}}
 set scan_enable scan_en
 set scan_exclude {*stage1_q*}
+set scan_chain_limit 1750

@@ -5,3 +5,4 @@ set clock_routing_layers M4-M7
 set scan_clocks {core_clk {32 33 34 35 36 37 38 39} reg_clk {40}}
 set scan_enable scan_en
 set scan_exclude {*stage1_q*}
+set scan_chain_limit 1750
