@@ -11,8 +11,10 @@ placed eight times, and ``kmb_top``, which holds the intake, distributor,
 sequencer, crossbar, link and register port.
 
 The ports and registers are given in the interface specification
-(Ossa-KMB interface). This document gives the function, the data structures,
-the floorplan and the clocking.
+(Ossa-KMB interface), and the pins, budgets and views that the SoC receives
+in the integration notes (Ossa-KMB integration notes). This document gives
+the function, the data structures, the floorplan, the clocking and the ECO
+revision.
 
 Coordinates and stride
 ======================
@@ -342,9 +344,36 @@ synchronized into the register domain.
 There are two modes. In ``func`` both clocks run. In ``shift`` both clocks run
 at 10 ns, ``scan_en`` and ``scan_mode`` are 1, and every flip-flop but a
 synchronizer's first stage is on a scan chain. Chains stay within one clock
-domain. Each slice has four chains; the top has its own ``core_clk`` chains
-and one ``reg_clk`` chain. Clock gates are the kit's ICG cells with their test
-enable on ``scan_en``.
+domain, so no lockup latch is needed. Clock gates are the kit's ICG cells with
+their test enable on ``scan_en``.
+
+Scan chains
+-----------
+
+A slice has four chains. It holds 6,964 scan flip-flops, so each of its
+chains is about 1,750 long, and the slice's chains are the longest in the
+block. The top's own flip-flops are cut into chains no longer than the
+slice's: its 12,438 ``core_clk`` flip-flops take eight chains, the fewest
+that stay within that length, and its 122 ``reg_clk`` flip-flops form one.
+The top's scan ports carry every chain, the slices' included, so the top has
+41 chains.
+
+=================  =====  ============  ==================  ===============
+chains             count  clock         flip-flops a chain  top scan ports
+=================  =====  ============  ==================  ===============
+each slice         4      ``core_clk``  1,741               0 to 31
+top, core          8      ``core_clk``  1,554 or 1,555      32 to 39
+top, register      1      ``reg_clk``   122                 40
+=================  =====  ============  ==================  ===============
+
+Chain ``j`` of slice ``i`` is on ``scan_in[4i + j]`` and ``scan_out[4i + j]``.
+The lengths are those of the routed netlists (Scan shift simulation record).
+No chain may hold more than 1,750 flip-flops, a bound that the floorplan and
+scan check holds at both levels. A load of the longest chain takes
+1,741 shift cycles, 17.4 us at 10 ns.
+
+An earlier bound of about 1,100 flip-flops a chain is withdrawn, because four
+chains could never hold a slice's flip-flops within it.
 
 Slice ports
 ===========
@@ -407,6 +436,36 @@ response. Responses may return in any order.
 
 Floorplan
 =========
+
+Sizes
+-----
+
+The requirements' estimates are kept as the planned sizes, and the cell
+counts after synthesis stand beside them. The slice's count is that of four
+lanes, which came nearest its estimate (Lane trial record). Both counts are
+those of the whole sign-off runs slice-so1 and top-so1 of the run table.
+
+=============  ======  =============  ===============  ==========
+level          copies  planned cells  after synthesis  difference
+=============  ======  =============  ===============  ==========
+``kmb_slice``  8       27,000         29,106           +7.8%
+``kmb_top``    1       18,000         33,654           +87%
+block                  234,000        266,502          +13.9%
+=============  ======  =============  ===============  ==========
+
+The block is 32,502 cells over the requirements' 234,000, of which the eight
+slices add 16,848 and the top 15,654. The top's excess lies in the link's
+receive buffers (8 lanes of 8 entries of 64 bits) and the response network
+(8 inputs of 2 entries of 130 bits, with output registers), which hold about
+9,500 and 11,000 cells at the credit depths that this specification sets
+(Queues). Neither is padded, and neither can be cut without changing those
+depths.
+
+After synthesis, placement, the clock tree and hold repair add buffers. The
+routed levels hold 35,455 and 62,779 cells, fill and taps left out, so the
+block places 346,419. Of the top's 29,125 added cells, about 10,300 were
+added for slew, 8,200 for setup and 8,200 for hold (routed database of run
+top-so1).
 
 Slice
 -----
@@ -516,6 +575,87 @@ Power
 
 The assumed power at the typical corner is 3 mW for each 256x64 memory and
 5 mW for each 256x128 memory, 26 mW of memory a slice. The static drop is
-shared as 0.4% inside a slice and 2.6% at the top, because the drops of the
-levels add. The top is fed through power bumps on a 50 um pitch for each
-rail, and each bump feeds the M9 straps at points spread over its 16 um pad.
+split as 0.4% inside a slice and 2.6% at the top, because the drops of the
+levels add.
+
+The top's supply pins are its M9 straps. The grid stage keeps the M9 shapes
+of the straps that end on the die edge as pins and drops the rest, so each
+rail has 29 pin shapes, 1.6 um wide on a 25 um pitch, with the two rails
+12.5 um apart (VDD at x = 23.5 + 25k um and VSS at x = 11.0 + 25k um, for k
+from 0 to 28). They run the core's height, from y = 10.0 to 354.5 um, except
+the five east of x = 672 um (three of VDD and two of VSS), which start at
+y = 61.0 um, above the PLL keep-out. The sign-off configuration states no
+feed points of its own, so the IR check holds every pin shape at the supply
+along its whole length.
+
+The pin shapes therefore stand for the SoC's bumps as a feed on a 25 um pitch
+for each rail across the straps, with each pad drawn out along its strap to
+1.6 um by 344.6 um. That is a line feed on every strap, denser than any array
+of discrete bumps on the same straps. The SoC's grid above M9 must hold every
+strap at the supply, and the drop from the bumps down to M9 is not in the
+block's figures. No run has fed the top at discrete points at a bump pitch, so
+the drop for a coarser feed is not known. A slice's pins are its M6 straps (78
+shapes a rail), which the top's M7 straps reach, and the slice's own run holds
+them at the supply in the same way.
+
+========  =====  ======  ======  =========
+level     limit  VDD     VSS     run
+========  =====  ======  ======  =========
+slice     0.4%   0.187%  0.189%  slice-so1
+top       2.6%   1.59%   1.48%   top-so1
+sum       3%     1.78%   1.67%
+========  =====  ======  ======  =========
+
+The figures come from the whole sign-off runs of the run table, at the
+typical corner (0.7 V) with the power of the workload run: 46.8 mW a slice,
+40.7 mW of it in the memories, and 384.3 mW for the block. The memories'
+power is that of their typical-only views, well above the 26 mW assumed, and
+the drop figures that rest on it are estimates. The top's worst point lies over
+slice 4, 11.1 mV below the supply.
+
+ECO revision
+============
+
+The SoC's floorplan revision moves the accelerator's gather unit east, and
+reaches the block as an ECO on the base's routed database. The kernel-map
+pins move to the upper part of the east edge, the kernel-map and voxel
+interfaces take longer delays, and the register and scan ports keep theirs.
+The pins and port budgets of both revisions are given in the integration
+notes (Ossa-KMB integration notes, Pins and Port budgets).
+
+The clock tree and the slices are frozen. The revision adds, moves or
+resizes at most 15% of the base's top instances, fill and taps left out of
+both counts, and adds no flip-flop, because the latency of every path is
+fixed. The base is built for this: the link's output bank stands at the
+north-east corner, every port register stands directly behind its pin, and
+the voxel path holds no logic ahead of its first register.
+
+The ECO is one script on the base's routed database, run as a flow stage of
+its own into a build folder of its own, so that the base stays buildable
+beside it. It moves the pins, removes the fill, places and sizes buffers
+only on the nets whose pins moved and on the paths that the new delays
+break, legalizes only its new and resized cells with every other cell
+locked, routes incrementally, fills again, and writes the database, netlist,
+parasitics and GDS. It starts from the base after closure, so it carries
+every fix of the base. The reset fix in particular needs flip-flops, which
+the ECO could not add.
+
+The router moves clock wires near the nets that it reroutes unless they are
+held. The reroute passes the link's registers in the north-east column, where
+hold at FF had 0.7 ps of margin in flat timing, so every clock net's wiring
+is held through the ECO's route. Hold buffers on data nets that the reroute
+disturbs are allowed and counted in the 15%.
+
+The revision's own count compares it with the base:
+
+* instances added, moved or resized, over the base's top instances, at most
+  15%;
+* flip-flops unchanged by name and count;
+* every clock net's cells, places, sinks and wires unchanged, wire by wire;
+* each slice's master, place and orientation unchanged, and its views
+  byte-identical.
+
+The revision has its own sign-off configuration with the same locked limits,
+its own constraints and the sign-off command's frozen comparison with the
+base's routed database. It is proved equal to the frozen RTL there and by an
+equivalence run of its own.

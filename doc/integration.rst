@@ -1,0 +1,278 @@
+==========================
+Ossa-KMB integration notes
+==========================
+
+``kmb_top`` is delivered as a hard block of 734.43 x 364.51 um in ASAP7. It
+holds eight ``kmb_slice`` blocks in two rows around a band of top-level logic,
+routes its signals up to M7, and takes its supply on M9. It takes voxels on
+the west edge, returns the kernel map on the north or east edge, and has its
+register and scan ports on the south edge. The PLL keep-out of 60 x 60 um at
+the south-east corner is empty on every layer. The function, ports and
+registers are specified in the Ossa-KMB interface.
+
+The block comes in two revisions, which differ at their ports only in the
+place of the kernel-map pins and in the budgets of the voxel and kernel-map
+interfaces. The base is routed and streamed to GDS but not signed off (Open
+items). The ECO revision is made from the base's routed database with the
+clock tree and the slices frozen (Ossa-KMB specification, ECO revision), and
+none of its figures is measured yet.
+
+========  ======================  ============================  ============================
+revision  kernel-map pins         voxel and kernel-map budgets  figures
+========  ======================  ============================  ============================
+base      north edge, M5 and M7   470 ps and 470 ps             from the routed database,
+                                                                runs of the run table
+ECO       east edge, M4 and M6    588 ps and 647 ps             not yet measured
+========  ======================  ============================  ============================
+
+Pins
+====
+
+Every signal pin lies in one region of one edge. Pins on the west and east
+edges are on M4 and M6, and pins on the north and south edges on M5 and M7, at
+least two tracks apart. Within its region the pin placer orders the pins to
+shorten their wires to the port registers, so the order is not the bit order.
+The block's LEF gives the place and layer of every pin. The supply pins are M9
+straps over the whole block (Power).
+
+Base revision
+-------------
+
+=================================================  =====  =====  ==========================================
+pins                                               count  edge   region (places in run top-so1)
+=================================================  =====  =====  ==========================================
+``vox_*``, ``core_clk``, ``core_rst_n``            69     west   the band between the slice rows,
+                                                                 y = 148.2 to 216.3 um
+``km_*``                                           529    north  above the north-east column,
+                                                                 x = 664.5 to 701.1 um
+``csr_*``, ``reg_clk``, ``reg_rst_n``, ``scan_*``  161    south  the channel between slices S5 and S6,
+                                                                 x = 325.8 to 337.4 um
+=================================================  =====  =====  ==========================================
+
+ECO revision
+------------
+
+The 529 ``km_*`` pins move to the upper part of the east edge, on M4 and M6,
+between the link's output bank at the north-east corner and the PLL
+keep-out, at least 20 um clear of the keep-out (above y = 80 um). They keep
+the order that they have on the north edge. Every other pin stays where it
+is in the base. The places are not yet measured.
+
+Clocks
+======
+
+``core_clk`` and ``reg_clk`` are asynchronous to each other, and the SoC
+needs to hold no phase between them in either mode. The only crossings are
+the register handshake and the core-not-ready status, both through two-flop
+synchronizers inside the block.
+
+==============  ==========  ==========  ================================
+clock           ``func``    ``shift``   arrival at the registers,
+                                        SS / TT / FF
+==============  ==========  ==========  ================================
+``core_clk``    1.176 ns    10 ns       510 / 392 / 325 ps
+``reg_clk``     10 ns       10 ns       164 / 115 / 90 ps
+==============  ==========  ==========  ================================
+
+The arrival is that of each clock at the block's registers, counted from its
+pin, as the base's sign-off run top-so1 reports it. Timing uses 35 ps of setup
+and 8 ps of hold uncertainty on both clocks and a 5% derate for on-chip
+variation. The specification limits the spread of ``core_clk`` across the
+hierarchy to 100 ps, and flat timing of the base measured 51.6 ps at SS (run
+flat1). The ECO revision changes no clock net, and its arrival and spread are
+not yet measured.
+
+Port budgets
+============
+
+A budget is the largest delay outside the block, as input delay on an input
+and output delay on an output. It counts from the clock's mean arrival at the
+block's registers, so the block's own clock insertion delay is not part of
+it. The least delay is 0 on every port. Every port has a register directly
+behind it, and the block's timing assumes a ``BUFx2_ASAP7_75t_R`` driving
+each input and 4 fF on each output.
+
+========================================================  ============  ========  ========  =========
+ports                                                     clock         base      ECO       ``shift``
+========================================================  ============  ========  ========  =========
+``vox_valid``, ``vox_data``, ``vox_last``, ``vox_ready``  ``core_clk``  470 ps    588 ps    4.5 ns
+``km_valid``, ``km_data``, ``km_done``, ``km_credit``     ``core_clk``  470 ps    647 ps    4.5 ns
+``csr_*``                                                 ``reg_clk``   4.5 ns    4.5 ns    4.5 ns
+``scan_in[39:0]``, ``scan_out[39:0]``                     ``core_clk``  470 ps    470 ps    4.5 ns
+``scan_in[40]``, ``scan_out[40]``                         ``reg_clk``   4.5 ns    4.5 ns    4.5 ns
+========================================================  ============  ========  ========  =========
+
+``scan_en`` and ``scan_mode`` are constant in each mode: 0 in ``func`` and 1
+in ``shift``. ``core_rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches
+only the first stage of its own synchronizer, within one core clock period,
+and has no hold check.
+
+The base meets these budgets in its sign-off run (top-so1). The ECO
+revision's timing against its budgets is not yet measured.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are active low, and each is synchronized
+inside the block in its own clock domain. Two rules concern the SoC beyond
+the block's ports:
+
+* The accelerator's link receiver must be reset with ``core_rst_n``. A core
+  reset returns every lane's credit counter to 8, so a receiver that kept its
+  entries would take more entries than it can hold.
+* ``core_rst_n`` must be held low for at least three ``core_clk`` periods
+  (3.53 ns). The receiver samples the same reset through its own
+  synchronizer, and the credits stay in step only when both sides see it.
+
+What a reset of one domain alone does, when the voxel stream is taken again
+after a core reset, and what becomes of a register access that meets a reset
+are given in the Ossa-KMB interface.
+
+Register port
+=============
+
+An access is a four-phase handshake on ``reg_clk``:
+
+#. The requester drives ``csr_we``, ``csr_addr`` and ``csr_wdata``, raises
+   ``csr_req``, and holds all four steady until ``csr_ack`` rises.
+#. The block carries out the access in the core domain, then raises
+   ``csr_ack`` with ``csr_rdata``, which is valid while ``csr_ack`` is high
+   and zero for a write.
+#. The requester lowers ``csr_req``.
+#. The block lowers ``csr_ack``. A new request may rise only after it has
+   fallen.
+
+An access takes about ten ``reg_clk`` cycles. The address and data cross into
+the core domain as held values, captured after the request has passed its
+synchronizer, which is why they must not change while ``csr_req`` is high.
+The registers are listed in the interface specification (Ossa-KMB interface,
+Registers).
+
+Scan
+====
+
+The block has 41 scan chains, each within one clock domain, without lockup
+latches. In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both
+clocks run at 10 ns. Chain ``j`` of slice ``i`` is on ``scan_in[4i + j]`` and
+``scan_out[4i + j]``.
+
+=========================  ========  ============  ==========  ============
+scan ports                 level     clock         flip-flops  output
+=========================  ========  ============  ==========  ============
+0 to 31                    slices    ``core_clk``  1,741       inverted
+32 and 36                  top       ``core_clk``  1,554       not inverted
+33 to 35 and 37 to 39      top       ``core_clk``  1,555       inverted
+40                         top       ``reg_clk``   122         not inverted
+=========================  ========  ============  ==========  ============
+
+A bit sent on ``scan_in`` leaves ``scan_out`` after as many ``shift`` cycles
+as the chain has flip-flops, inverted where the table says. A load of the
+longest chain takes 1,741 cycles, 17.4 us at 10 ns. The lengths and
+inversions are those of the base's routed netlists, shifted in the Scan shift
+simulation record. The ECO revision adds no flip-flop, and its chains are not
+yet measured.
+
+Every flip-flop is on a chain except the first stage of each synchronizer.
+``scan_mode`` is not read inside the block, because every register resets
+synchronously through its scan flip-flop's data input. Only shifting has
+been simulated: no capture cycle and no test pattern.
+
+Power
+=====
+
+The supply pins are ``VDD`` and ``VSS`` on M9 only, 29 straps a rail, 1.6 um
+wide on a 25 um pitch, with the two rails 12.5 um apart. They run the height
+of the core, and those over the PLL keep-out start above it. The block's IR
+figures hold every strap at the supply along its whole length, so the SoC's
+grid above M9 must do the same. The drop from the SoC's bumps down to the M9
+straps is not in the block's figures. The pin model and the split of the drop
+between the levels are derived in the specification (Ossa-KMB specification,
+Power).
+
+=================================  ================  =================
+figure, typical corner             base              ECO
+=================================  ================  =================
+power on the workload run          384.3 mW          not yet measured
+static IR drop at the top          1.59% VDD,        not yet measured
+                                   1.48% VSS
+static IR drop in a slice          0.187% VDD,       the base's
+                                   0.189% VSS
+=================================  ================  =================
+
+The top's figures come from run top-so1 and the slice's from run slice-so1.
+The slices are frozen, so their own figure carries over to the ECO revision.
+No run has fed the block at discrete points at a bump pitch.
+
+Memories
+========
+
+Each slice holds two ``fakeram_256x64`` and four ``fakeram_256x128``, 48 in
+the block. The kit gives them a typical view only, which is used at every
+corner with its 218 ps read and 50 ps setup and a 10% derate. Every figure
+that passes through the memories is therefore an estimate: setup and hold of
+paths into and out of them at every corner, the block's power, of which they
+take 40.7 mW a slice, and the IR drop that follows from it.
+
+The kit's simulation models OR each write into the stored word. Every
+simulation of the block uses the project's own models of both memories
+(``tb/models``), which replace the word on a write and drive X on the read
+data in a cycle without a read. A simulation of the block's netlist in the
+SoC must use them as well.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views from the routed databases into
+``build/handoff``, one folder a revision, named after it, with a checksum
+list. Each folder holds the views of ``kmb_top`` and of ``kmb_slice``, whose
+netlist the top's instantiates, named after their level (``LEVEL`` below).
+
+===========  ==============================================  ==========================================
+view         files                                           content
+===========  ==============================================  ==========================================
+layout       ``LEVEL.gds``                                   the top's with the slices merged in
+abstract     ``LEVEL.lef``                                   pins, obstructions and supply pins
+timing       ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,             timing model, one a corner
+             ``LEVEL_FF.lib``
+netlist      ``LEVEL.v``                                     routed netlist
+parasitics   ``LEVEL.spef``                                  extracted from the routed database
+constraints  ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``,        one a mode, and the top's clock crossings
+             ``kmb_top.crossings.sdc``                       in a file of their own
+===========  ==============================================  ==========================================
+
+The slices are frozen, so the ECO revision's slice views are those of the
+base, byte for byte. The ECO revision's views are not yet built.
+
+Open items
+==========
+
+The block is not signed off. ``kmb_slice`` passes every check of its
+whole sign-off run (run slice-so1). The items below are open.
+
+==============================================  ==========================================================
+item                                            state
+==============================================  ==========================================================
+routing at the top                              4,800 end-of-line faults on M5 where the top's wires end on
+                                                slice pins beside the slice's own wire (run top-so1); every
+                                                other check of that run passes
+one-edge resets                                 the fix that lets any sampled reset pulse reset its whole
+                                                domain has not yet passed the one-edge reset runs of the
+                                                bench; until it has, each reset must be held low for at
+                                                least three edges of its own clock
+scan chain bound                                the chains are within the specification's bound of 1,750,
+                                                and the floorplan and scan check of that bound is not
+                                                yet run
+ECO revision                                    timing, equivalence, the own count, flat timing, scan
+                                                shift, IR drop and sign-off are not yet measured
+request server's credit counter                 a mutant that no bench run catches
+hold margin                                     1.2 ps at FF inside the slice (run slice-so1) and 0.4 ps at
+                                                SS in flat timing of the base (run flat1)
+crosstalk                                       not timed, because the parasitics carry no coupling
+bump feed                                       no run has fed the top at discrete points at a bump pitch
+hand-off constraints                            the mode files read a script of the sign-off installation
+                                                to count port delays from the mean clock arrival, and the
+                                                crossings file by its repository path, so they are not
+                                                yet self-contained
+scan test                                       only shifting is simulated, with no capture cycle and no
+                                                test pattern
+==============================================  ==========================================================
