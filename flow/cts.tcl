@@ -92,7 +92,7 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 repair_design -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

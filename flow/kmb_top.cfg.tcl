@@ -66,9 +66,10 @@ set detached_clock_masters {}
 set macro_clock_pin core_clk
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 set memory_clock_offset 3.0
+set hold_margin 10
 # Sign-off's extraction at the fast corner read the port hold paths 9 ps shorter than the
 # flow's, which left km_credit[4] 0.5 ps short at a 10 ps margin.
-set hold_margin 20
+set data_hold_margin 20
 
 # routing
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -23,7 +23,7 @@ foreach corner $::env(CORNERS) {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
