@@ -41,11 +41,6 @@ Every input goes straight to a register, and every output comes straight
 from one, so a port's timing is that of one flip-flop and its wire. In the
 ``func`` mode ``scan_en`` and ``scan_mode`` are 0.
 
-Each reset input must be held low for at least three rising edges of its own
-clock. The slices take the core reset one cycle after the top, so a shorter
-pulse can leave the two levels out of reset at different edges, and an entry,
-request or credit of the aborted layer can then reach the next one.
-
 Voxel stream
 ============
 
@@ -112,25 +107,42 @@ effect.
 Access and reset
 ----------------
 
-================================  ================================================================
-event                             outcome
-================================  ================================================================
-core reset before the core acts   ``csr_ack`` stays low; the access is carried out once the core
-                                  has left reset, then acknowledged
-core reset after the core acted   the write is undone by the reset and carried out again once the
-                                  core has left reset; a read returns a value from after the reset
-core reset while ``csr_ack`` is   ``csr_ack`` stays high until ``csr_req`` falls; the read data
-high                              stay as they were
-register reset                    ``csr_ack`` falls and the access is abandoned; a write that the
-                                  core had carried out stays done
-request in the first cycle after  taken as a new access
-a register reset
-================================  ================================================================
+The register side treats the core as not ready from a core reset until the
+clear that follows it is complete (see Resets). In that time the core
+carries out no access, and ``csr_ack`` does not rise for an access that is
+still waiting for the core.
 
-The core carries out no access until 32 cycles after its reset ends. A core
-reset that begins less than one ``reg_clk`` cycle before ``csr_ack`` would
-rise can be missed by the acknowledge path. ``csr_ack`` then rises with the
-read data from before the reset, and a write is not repeated.
+===================================  ==============================================================
+event                                outcome
+===================================  ==============================================================
+core reset before the core acts      ``csr_ack`` stays low, and the access is carried out and
+                                     acknowledged once the clear after the reset is complete
+core reset after the core acted,     the reset undoes a write, and the access is carried out again
+before the register side has seen    and acknowledged once the clear is complete; a read returns a
+its acknowledge                      value from after the clear
+core reset after the register side   ``csr_ack`` rises with the read data from before the reset; a
+has seen the acknowledge             write is undone by the reset and not repeated
+core reset while ``csr_ack`` is      ``csr_ack`` stays high until ``csr_req`` falls, and the read
+high                                 data stay as they were
+request while the core is in reset   waits, and is carried out and acknowledged once the clear is
+or in the clear after it, the first  complete
+cycle after the reset included
+register reset                       ``csr_ack`` falls and the access is abandoned; a write that
+                                     the core had carried out stays done
+request in the first cycle after a   taken as a new access
+register reset
+===================================  ==============================================================
+
+The register side sees the core's acknowledge at the ``reg_clk`` edge at
+which its synchronizer first samples it high, two ``reg_clk`` cycles before
+``csr_ack`` rises. A core reset that acts at about that edge can give either
+of the two outcomes above.
+
+``vox_ready`` rises in the same core cycle in which the core becomes ready
+for accesses, and a waiting ``STRIDE`` write is carried out a few cycles
+later, after the layer's first beat may have been taken. After a core reset
+the sender must therefore wait for ``csr_ack`` of a ``STRIDE`` write before it
+offers the first voxel of a layer that needs the new value.
 
 A write that meets a layer in progress takes effect as the register table
 says. A read of a counter returns its value in the core cycle in which the
@@ -181,6 +193,51 @@ bits   field
 A ``STRIDE`` write takes effect at the next layer's first beat. A ``CONTROL``
 write in the cycle in which a counter would count leaves that counter at
 zero.
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
+sampled by a two-flop synchronizer on its own clock and acts synchronously
+behind it. A low level that the synchronizer samples at a single rising edge
+resets the whole domain, because the synchronized reset is then held low for
+at least four cycles of that clock. Nothing that the block took before a
+core reset appears at its ports after it.
+
+The table counts rising edges of the domain's own clock from edge 1, the
+first at which the input is low. Edge L is the last at which it is low, so
+L is 1 for a pulse that one edge samples.
+
+==============================================  ================  ==================
+event                                           ``core_rst_n``    ``reg_rst_n``
+==============================================  ================  ==================
+outputs at their reset values                   after edge 3      after edge 3
+first edge at which the domain runs again       edge L + 7        edge L + 6
+least time in reset, at L = 1                   5 cycles          4 cycles
+==============================================  ================  ==================
+
+The outputs are ``vox_ready``, ``km_valid`` and ``km_done`` in the core
+domain and ``csr_ack`` in the register domain. A ``km_credit`` pulse at any
+edge from 1 to L + 6 is not counted.
+
+A core reset alone clears every core register, including the configuration
+registers and the counters, and returns each lane's credit counter to 8.
+Once the domain runs again, the block clears every slice's tables, banks and
+row cache, and ``vox_ready`` rises 265 cycles after the first edge at which
+the domain runs. The register side treats the core as not ready until that
+clear is complete. The not-ready time is far longer than a ``reg_clk``
+period, so the register side sees every core reset, however short, and a
+register access that meets it behaves as in Access and reset.
+
+A register reset alone clears the register port's handshake and abandons
+the access in progress. It leaves the configuration registers and counters,
+which are in the core domain, and the voxel stream and link unchanged.
+
+The accelerator's link receiver must be reset with ``core_rst_n``. It samples
+that input through its own synchronizer, and both sides must see the same
+reset for the credits to stay in step. ``core_rst_n`` must therefore be held
+low for at least three ``core_clk`` periods. ``reg_rst_n`` has no minimum
+width.
 
 Shared resources
 ================

@@ -314,23 +314,48 @@ Resets
 ======
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is
-synchronized in its own clock domain by two flip-flops, and acts
-synchronously inside it. The synchronizer's output changes at the second
-rising edge of its clock after the reset input changes, so the domain's
-registers take their reset values at the third edge after the input falls,
-and leave reset at the third edge after it rises.
+synchronized in its own clock domain by two flip-flops and acts
+synchronously inside it. Behind each synchronizer a two-bit counter, cleared
+while the synchronized reset is low, holds the domain's reset low until it
+has counted three more cycles. A pulse that the synchronizer samples at one
+edge therefore keeps the domain in reset for at least four cycles, and every
+register of the domain sees it. The top's registers take their reset values
+at the third edge after the input falls.
+
+In the core domain the stretched reset drives the slices' reset pins. A
+slice takes the pin directly only in its input port registers and registers
+it once more for the rest of its logic. The top's registers enter reset with
+the pins and leave it through one more flip-flop, in the same cycle as the
+slices' inner logic. Every core register is therefore in reset together for
+at least three cycles, and the slices leave reset no later than the top. A
+transfer on any path between a slice and the top (``ent_``, ``out_``,
+``xq_``, ``xr_``, ``num_``, ``ins_``, ``sts_`` and ``cfg_``, with their
+credits) that was launched before the reset meets a register in reset and is
+never taken after it. The core domain runs again at the seventh edge after
+the input rises, and the register domain at the sixth.
 
 A core reset alone clears every core register: the phase, the reorder buffer,
 the queues, the row caches, the counters and the configuration registers,
 which live in the core domain. It returns each lane's credit counter to 8 and
-starts a clear, so ``vox_ready`` rises 256 cycles or so after the reset ends.
-The accelerator's link receiver must be reset with ``core_rst_n``, because the
-credits are otherwise out of step. A register access that meets a core reset
-is not acknowledged until the core has left reset and carried it out.
+starts a clear, and ``vox_ready`` rises when the clear is complete. The
+accelerator's link receiver must be reset with ``core_rst_n``.
+It samples that input through its own synchronizer, so the input's least
+width is set for the receiver, not for the block (interface specification,
+Resets).
+
+The register side treats the core as not ready from a core reset until the
+clear that follows it is complete, about 320 ns after a one-edge pulse. A
+stretched core reset of four cycles (4.7 ns) is shorter than one ``reg_clk``
+period and could slip past the register side's synchronizer, but the
+not-ready time cannot. A register access that meets a core reset is not
+acknowledged until the core has left reset, completed the clear and carried
+the access out.
 
 A register reset alone clears the handshake and leaves the configuration
 registers unchanged. An access that it interrupts is abandoned. A write that
-the core had already carried out stays done.
+the core had already carried out stays done. The register domain stays in
+reset for at least four ``reg_clk`` cycles, long enough for the core to drop
+the acknowledge of the abandoned access before the port can start the next.
 
 Clocks and modes
 ================

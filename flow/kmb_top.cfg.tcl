@@ -11,7 +11,7 @@ set slice_halo_y 1.0
 set pll_size 60.0
 set output_bank {u_link.g_lane*.data_q* u_link.g_lane*.valid_q* u_link.done_q*}
 set output_bank_depth 10.0
-set core_reset_sync {u_core_reset_sync.*}
+set core_reset_sync {u_core_reset_sync.* core_stretch_q* slice_reset_q*}
 set reset_region_width 20.0
 
 # ports: west at the band, north over the column, south in the channel after the second lower slice

@@ -46,8 +46,9 @@ module kmb_register_file
   localparam logic [7:0] ADDRESS_STRIDE = 8'h04;
   localparam logic [7:0] ADDRESS_LAYER_VOXELS = 8'h15;
 
+  localparam logic [1:0] PHASE_INSERT = 2'd0;
+
   logic        request_seen;
-  logic [4:0]  settle_q;
   logic        core_ready_q;
   logic        start;
   logic        execute_q;
@@ -79,16 +80,13 @@ module kmb_register_file
   logic        rdata_clk;
   logic [31:0] rdata_q;
 
-  // the core reports itself ready 32 cycles after reset, so that even a
-  // short core reset is seen in the register domain and the held read data
-  // do not change while that domain may still sample them
+  // the core reports itself ready only once the clear that follows its reset
+  // is complete, so that the register domain sees even the shortest core reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle_q <= '0;
       core_ready_q <= 1'b0;
-    end else if (!core_ready_q) begin
-      settle_q <= settle_q + 5'd1;
-      core_ready_q <= &settle_q;
+    end else if (phase == PHASE_INSERT) begin
+      core_ready_q <= 1'b1;
     end
   end
 

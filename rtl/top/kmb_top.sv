@@ -31,8 +31,14 @@ module kmb_top
   output logic [40:0]  scan_out
 );
 
-  logic core_reset_n;
-  logic reg_reset_n;
+  logic       core_sync_n;
+  logic [1:0] core_stretch_q;
+  logic       slice_reset_n;
+  logic       slice_reset_q;
+  logic       core_reset_n;
+  logic       reg_sync_n;
+  logic [1:0] reg_stretch_q;
+  logic       reg_reset_n;
 
   logic [31:0] stride;
   logic        insert_phase;
@@ -117,18 +123,48 @@ module kmb_top
 
   logic [SLICES-1:0][63:0]  km_lane_data;
 
-  // resets
+  // core reset
   kmb_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_in_n(core_rst_n),
-    .rst_out_n(core_reset_n)
+    .rst_out_n(core_sync_n)
   );
 
+  // a reset that the synchronizer samples at one edge is held for four cycles
+  always_ff @(posedge core_clk) begin
+    if (!core_sync_n) begin
+      core_stretch_q <= '0;
+    end else if (core_stretch_q != 2'd3) begin
+      core_stretch_q <= core_stretch_q + 2'd1;
+    end
+  end
+
+  assign slice_reset_n = core_sync_n & (core_stretch_q == 2'd3);
+
+  // every slice registers its reset pin once more for its inner logic, so the
+  // top enters reset with the pins and leaves it one cycle after them
+  always_ff @(posedge core_clk) begin
+    slice_reset_q <= slice_reset_n;
+  end
+
+  assign core_reset_n = core_sync_n & slice_reset_q;
+
+  // register reset
   kmb_reset_sync u_reg_reset_sync (
     .clk(reg_clk),
     .rst_in_n(reg_rst_n),
-    .rst_out_n(reg_reset_n)
+    .rst_out_n(reg_sync_n)
   );
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_sync_n) begin
+      reg_stretch_q <= '0;
+    end else if (reg_stretch_q != 2'd3) begin
+      reg_stretch_q <= reg_stretch_q + 2'd1;
+    end
+  end
+
+  assign reg_reset_n = reg_sync_n & (reg_stretch_q == 2'd3);
 
   // voxel intake
   kmb_intake u_intake (
@@ -314,7 +350,7 @@ module kmb_top
   // slices
   kmb_slice u_slice0 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
@@ -358,7 +394,7 @@ module kmb_top
 
   kmb_slice u_slice1 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
@@ -402,7 +438,7 @@ module kmb_top
 
   kmb_slice u_slice2 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
@@ -446,7 +482,7 @@ module kmb_top
 
   kmb_slice u_slice3 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
@@ -490,7 +526,7 @@ module kmb_top
 
   kmb_slice u_slice4 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
@@ -534,7 +570,7 @@ module kmb_top
 
   kmb_slice u_slice5 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[23:20]),
     .scan_out(scan_out[23:20]),
@@ -578,7 +614,7 @@ module kmb_top
 
   kmb_slice u_slice6 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[27:24]),
     .scan_out(scan_out[27:24]),
@@ -622,7 +658,7 @@ module kmb_top
 
   kmb_slice u_slice7 (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(slice_reset_n),
     .scan_en(scan_en),
     .scan_in(scan_in[31:28]),
     .scan_out(scan_out[31:28]),
