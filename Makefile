@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all FORCE four-state ci ci-signoff ci-early ci-checks test slice top ci-flow lanes-trial lanes-trial-2 lanes-trial-3 lanes-trial-4 clean-flow \
-  signoff floorplan-checks slvt-check slice-layout top-layout handoff
+  signoff floorplan-checks slvt-check slice-layout top-layout handoff handoff-base handoff-eco
 .PHONY: $(foreach stage,synth floorplan pdn place abstract equiv cts route gds layout,slice-$(stage) top-$(stage))
 
 THREADS ?= 8
@@ -229,22 +229,49 @@ $(TOP)/kmb_top.lef: $(TOP)/abstract.inputs
 
 $(TOP)/kmb_top_SS.lib $(TOP)/kmb_top_TT.lib $(TOP)/kmb_top_FF.lib: $(TOP)/kmb_top.lef
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and the mode constraints.
-# The top's GDS holds the slices' layout.
+# Hand-off views of each revision, in a folder of its own: the routed database and its DEF, the
+# merged GDS, the netlists with and without the physical-only cells, SPEF by corner, Liberty by
+# corner, the LEF and the mode constraints. The top's GDS holds the slices' layout. The kit's
+# extraction rules have one corner, so the three SPEF files hold the same extraction.
 HANDOFF := build/handoff
-handoff_files = $(BUILD)/$(1)/6_route.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) \
-  $(BUILD)/$(1)/6_route.v $(BUILD)/$(1)/6_route.spef $(call sdc_files,$(1))
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
 
-handoff: top-layout $(TOP)/kmb_top.lef
-	rm -rf $(HANDOFF)
-	$(foreach level,kmb_slice kmb_top,\
-	  mkdir -p $(HANDOFF)/$(level) && \
-	  cp $(call handoff_files,$(level)) $(HANDOFF)/$(level)/ && \
-	  mv $(HANDOFF)/$(level)/6_route.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  mv $(HANDOFF)/$(level)/6_route.v $(HANDOFF)/$(level)/$(level).v && \
-	  mv $(HANDOFF)/$(level)/6_route.spef $(HANDOFF)/$(level)/$(level).spef;)
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
+$(BUILD)/%/handoff.inputs: $(BUILD)/%/6_route.odb FORCE
+	$(call stamp,$(BUILD)/$*/6_route.odb flow/setup.tcl flow/netlist.tcl flow/$(if $(filter kmb_top_eco,$*),kmb_top,$*).cfg.tcl \
+	  tools/tools.mk,$(PNR_VERSION) $(THREADS))
+
+$(BUILD)/%/handoff.v: $(BUILD)/%/handoff.inputs
+	LEVEL=$(if $(filter kmb_top_eco,$*),kmb_top,$*) RESULTS_DIR=$(@D) FLOW_DIR=flow MACRO_LEFS="$($*_MACRO_LEFS)" \
+	MACRO_LIBS="$($*_MACRO_LIBS_SS)" PHYSICAL_NETLIST=$(@D)/handoff.phys.v LOGICAL_NETLIST=$@ \
+	$(call run_layout,flow/netlist.tcl,$(@D)/handoff.log)
+
+# $(1) revision, $(2) level, $(3) its build folder, $(4) the name of its constraints
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/6_route.odb $(HANDOFF)/$(1)/$(2)/$(2).odb
+	cp $(3)/6_route.def $(HANDOFF)/$(1)/$(2)/$(2).def
+	cp $(3)/6_route.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(3)/handoff.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	cp $(3)/handoff.phys.v $(HANDOFF)/$(1)/$(2)/$(2).physical.v
+	$(foreach corner,SS TT FF,cp $(3)/6_route.spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef
+	cp $(3)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib
+	)cp $(3)/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
+	cp $(call sdc_files,$(4)) $(HANDOFF)/$(1)/$(2)/
+
+endef
+
+handoff_manifest = cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST | sort | \
+  while read -r file; do printf '%s\t%s\t%s\n' "$${file\#./}" "$$(stat -c %s "$$file")" "$$(sha256sum < "$$file" | cut -c1-64)"; done \
+  > ../$(1).files && { printf 'commit\t%s\nfile\tbytes\tsha256\n' '$(HANDOFF_COMMIT)'; cat ../$(1).files; } > MANIFEST && rm ../$(1).files
+
+handoff: handoff-base $(if $(wildcard eco/eco.py),handoff-eco)
+
+handoff-base: top-layout $(TOP)/kmb_top.lef $(SLICE)/handoff.v $(TOP)/handoff.v
+	rm -rf $(HANDOFF)/base
+	$(call handoff_level,base,kmb_slice,$(SLICE),kmb_slice)
+	$(call handoff_level,base,kmb_top,$(TOP),kmb_top)
+	$(call handoff_manifest,base)
+	cat $(HANDOFF)/base/MANIFEST
 
 # targets
 slice: slice-place slice-abstract
@@ -398,3 +425,4 @@ scan-shift-%: FORCE
 	  --seed $(SCAN_SEED) $(SCAN_FLAGS) --out $(SCAN_OUT)/$*
 	$(call run_scan_shift,$(SCAN_OUT)/$*/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_SEED),$(SCAN_THREADS),$(SCAN_OUT)/$*/sim.log)
 	python3 scripts/scan_shift.py check --out $(SCAN_OUT)/$*
+
