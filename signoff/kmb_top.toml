@@ -43,12 +43,14 @@ model = ["tb/models/fakeram_256x128.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request_q*"]
-reason = "the access request stays high until acknowledged and enters the core through a two-flop synchronizer"
+gated_by = ["slice_reset_q"]
+reason = "the access request stays high until acknowledged and enters the core through a two-flop synchronizer, which the core's stretched reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_file.ack_q*", "u_register_file.core_ready_q*"]
-reason = "the acknowledge and the core-ready status enter the register domain through two-flop synchronizers"
+gated_by = ["reg_stretch_q*"]
+reason = "the acknowledge and the core-ready status enter the register domain through two-flop synchronizers, which the register domain's stretched reset clears"
 
 [[crossing]]
 scheme = "qualified"
