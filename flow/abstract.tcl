@@ -32,6 +32,105 @@ if { $stage eq "6_route" } {
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 
+# LEF lines of the cut shapes of every via within band um of the die's edge, on the given cut layers
+proc edge_cuts { def band layers } {
+  set cuts {}
+  set file [open $::env(TECH_LEF)]
+  set via ""
+  foreach line [split [read $file] \n] {
+    if { [regexp {^VIA\s+(\S+)} $line match name] } {
+      set via $name
+    } elseif { [regexp {^END\s+(\S+)} $line match name] && $name eq $via } {
+      set via ""
+    } elseif { $via ne "" } {
+      regexp {^\s*LAYER\s+(\S+)} $line match layer
+      if { [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line match x0 y0 x1 y1] } {
+        dict lappend cuts $via [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * 1000) } }]]
+      }
+    }
+  }
+  close $file
+
+  set file [open $def]
+  set section ""
+  set statement ""
+  set found {}
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^UNITS DISTANCE MICRONS (\d+)} $line match units] } { continue }
+    if { [regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line match left bottom right top] } { continue }
+    if { [regexp {^(VIAS|NETS|SPECIALNETS) } $line match section] } { continue }
+    if { [regexp {^END (VIAS|NETS|SPECIALNETS)} $line] } { set section ""; continue }
+    if { $section eq "VIAS" } {
+      append statement " $line"
+      if { ![string match {*;} [string trim $line]] } { continue }
+      set text $statement
+      set statement ""
+      regexp {^\s*-\s+(\S+)} $text match name
+      set shapes {}
+      foreach {match layer x0 y0 x1 y1} [regexp -all -inline {\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text] {
+        lappend shapes [list $layer $x0 $y0 $x1 $y1]
+      }
+      if { [regexp {\+ CUTSIZE (\d+) (\d+)} $text match width height] } {
+        regexp {\+ LAYERS \S+ (\S+) \S+} $text match layer
+        regexp {\+ CUTSPACING (\d+) (\d+)} $text match space_x space_y
+        regexp {\+ ROWCOL (\d+) (\d+)} $text match rows columns
+        set origin_x 0
+        set origin_y 0
+        regexp {\+ ORIGIN (-?\d+) (-?\d+)} $text match origin_x origin_y
+        set span_x [expr { $columns * $width + ($columns - 1) * $space_x }]
+        set span_y [expr { $rows * $height + ($rows - 1) * $space_y }]
+        for { set row 0 } { $row < $rows } { incr row } {
+          for { set column 0 } { $column < $columns } { incr column } {
+            set x0 [expr { $origin_x - $span_x / 2 + $column * ($width + $space_x) }]
+            set y0 [expr { $origin_y - $span_y / 2 + $row * ($height + $space_y) }]
+            lappend shapes [list $layer $x0 $y0 [expr { $x0 + $width }] [expr { $y0 + $height }]]
+          }
+        }
+      }
+      dict set cuts $name $shapes
+      continue
+    }
+    if { $section eq "" } { continue }
+    if { [regexp {^\s*-\s} $line] } {
+      set x ""
+      set y ""
+    }
+    foreach {match px py name} [regexp -all -inline {\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)(?:\s+([A-Za-z]\w*))?} $line] {
+      if { $px ne "*" } { set x $px }
+      if { $py ne "*" } { set y $py }
+      if { $name eq "" || ![dict exists $cuts $name] } { continue }
+      set edge [expr { $band * $units }]
+      if { $x > $left + $edge && $x < $right - $edge && $y > $bottom + $edge && $y < $top - $edge } { continue }
+      foreach shape [dict get $cuts $name] {
+        lassign $shape layer x0 y0 x1 y1
+        if { $layer ni $layers } { continue }
+        # a rotated via is covered by the square around its cut
+        set reach [expr { max(abs($x0), abs($y0), abs($x1), abs($y1)) }]
+        if { [regexp {\s(R90|R270|MX|MY|MXR90|MYR90|R180)\s} $line] } {
+          set x0 [expr { -$reach }]
+          set y0 [expr { -$reach }]
+          set x1 $reach
+          set y1 $reach
+        }
+        dict set found $layer [format "%.4f %.4f %.4f %.4f" [expr { double($x + $x0) / $units }] [expr { double($y + $y0) / $units }] \
+          [expr { double($x + $x1) / $units }] [expr { double($y + $y1) / $units }]] 1
+      }
+    }
+  }
+  close $file
+  if { ![info exists units] || ![info exists left] } { error "$def holds no units or die area" }
+
+  set lines {}
+  foreach layer [lsort [dict keys $found]] {
+    lappend lines "    LAYER $layer ;"
+    foreach box [dict keys [dict get $found $layer]] {
+      lappend lines "      RECT $box ;"
+    }
+  }
+  puts "edge cuts: [join [lmap layer [lsort [dict keys $found]] { format "%s %d" $layer [dict size [dict get $found $layer]] }] {, }]"
+  return $lines
+}
+
 # Shapes near the edge are written as drawn. Merged into wide blocks, they brought the wide-metal
 # spacing rules to the pins, and the parent's wires beside a pin broke them.
 if { $corner eq "SS" } {
@@ -93,6 +192,18 @@ if { $corner eq "SS" } {
     }
     lappend written $line
   }
+
+  # The view holds no cut layer, so the parent's router put its vias beside the level's own vias
+  # near the edge, closer than the cut spacing. The cuts that lie within the edge band on the
+  # layers that the parent routes between join the obstructions.
+  if { $stage eq "6_route" && [info exists abstract_cut_layers] } {
+    set end [lindex [lsearch -all -regexp $written {^\s*END\s*$}] end]
+    set obstruction [lsearch -regexp $written {^\s*OBS\s*$}]
+    if { $obstruction < 0 || $end < $obstruction } { error "$lef holds no obstructions" }
+    set written [concat [lrange $written 0 $end-1] [edge_cuts $results/6_route.def $abstract_edge_detail $abstract_cut_layers] \
+      [lrange $written $end end]]
+  }
+
   set file [open $lef w]
   puts -nonewline $file [join $written \n]
   close $file

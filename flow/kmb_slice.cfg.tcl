@@ -87,3 +87,5 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # The parent reaches the pins from outside the edge, so the view keeps the real shapes
 # near the edge and blocks the rest of each layer.
 set abstract_edge_detail 2.0
+# cuts between the layers that the parent routes, M2 to M6
+set abstract_cut_layers {V2 V3 V4 V5}
