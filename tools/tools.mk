@@ -24,3 +24,6 @@ run_four_state = poppy sim -f $(1) -v $(KIT_SEQ_MODELS) --top $(2) > $(3) 2>&1 |
 # still lists every chain of a failed run. A run is cut off after half an hour.
 run_scan_shift = { timeout 1800 poppy sim -f $(1) $(addprefix -v ,$(2)) --top $(3) --seed $(4) --threads $(5) \
   -nospecify --timescale 1ns/1ps > $(6) 2>&1 && echo 0 || echo $$?; } > $(6).status
+
+# $(1) threads; the ECO script appends the Tcl file of each session that it runs in the layout tool
+eco_layout = laypnr -exit -no_splash -threads $(1)
