@@ -14,6 +14,9 @@ TARGETS = {
                 "channel_um": 12.0,
                 "aspect": (1.8, 2.2), "slice": "kmb_slice"},
 }
+# The revision keeps the top's targets, and its kernel-map pins stand on the upper half of the east
+# edge, on M4 and M6, at least 20 um above the keep-out, in their order along the base's north edge.
+TARGETS["kmb_top_eco"] = dict(TARGETS["kmb_top"], moved_pins="km_*", moved_layers=("M4", "M6"), keepout_clearance_um=20.0)
 TOP_PIN_SIDES = {
     "base": [("vox_*", "W"), ("km_*", "N"), ("csr_*", "S"), ("core_clk", "W"), ("core_rst_n", "W"),
              ("reg_clk", "S"), ("reg_rst_n", "S"), ("scan_*", "S")],
@@ -242,40 +245,7 @@ class Def:
                 self.wires += [(net, special, *wire) for wire in self.wiring(words[index:])]
 
     def pin(self, words):
-        found = {"net": None, "direction": None, "use": "SIGNAL", "ports": []}
-        shapes, place = [], None
-        index = 1
-        while index < len(words):
-            word = words[index]
-            if word == "NET":
-                found["net"] = unescape(words[index + 1])
-            elif word == "DIRECTION":
-                found["direction"] = words[index + 1]
-            elif word == "USE":
-                found["use"] = words[index + 1]
-            elif word == "PORT" and (shapes or place):
-                found["ports"].append((shapes, place))
-                shapes, place = [], None
-            elif word == "LAYER":
-                close = words.index(")", words.index(")", index) + 1)
-                numbers = [int(token) for token in words[index + 2:close] if re.fullmatch(r"-?\d+", token)]
-                shapes.append((words[index + 1], *numbers[-4:]))
-                index = close
-            elif word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
-                place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
-                index += 5
-            index += 1
-        if shapes or place:
-            found["ports"].append((shapes, place))
-        found["rects"] = []
-        for shapes, place in found["ports"]:
-            if place is None:
-                continue
-            for layer, x1, y1, x2, y2 in shapes:
-                rect = transform((x1, y1, x2, y2), place[2])
-                found["rects"].append((layer, *(value / self.dbu for value in
-                                                 (rect[0] + place[0], rect[1] + place[1], rect[2] + place[0], rect[3] + place[1]))))
-        return found
+        return parse_pin(words, self.dbu)
 
     def wiring(self, words):
         """(layer, x1, y1, x2, y2, half width in um) of each wire, via and shape."""
@@ -383,6 +353,43 @@ class Def:
         boxes += [self.box(name) for name, (master, _) in self.components.items()
                   if self.lef.macros[master]["class"].startswith("BLOCK") and self.box(name)]
         return (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def parse_pin(words, dbu):
+    found = {"net": None, "direction": None, "use": "SIGNAL", "ports": []}
+    shapes, place = [], None
+    index = 1
+    while index < len(words):
+        word = words[index]
+        if word == "NET":
+            found["net"] = unescape(words[index + 1])
+        elif word == "DIRECTION":
+            found["direction"] = words[index + 1]
+        elif word == "USE":
+            found["use"] = words[index + 1]
+        elif word == "PORT" and (shapes or place):
+            found["ports"].append((shapes, place))
+            shapes, place = [], None
+        elif word == "LAYER":
+            close = words.index(")", words.index(")", index) + 1)
+            numbers = [int(token) for token in words[index + 2:close] if re.fullmatch(r"-?\d+", token)]
+            shapes.append((words[index + 1], *numbers[-4:]))
+            index = close
+        elif word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+            place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+            index += 5
+        index += 1
+    if shapes or place:
+        found["ports"].append((shapes, place))
+    found["rects"] = []
+    for shapes, place in found["ports"]:
+        if place is None:
+            continue
+        for layer, x1, y1, x2, y2 in shapes:
+            rect = transform((x1, y1, x2, y2), place[2])
+            found["rects"].append((layer, *(value / dbu for value in
+                                             (rect[0] + place[0], rect[1] + place[1], rect[2] + place[0], rect[3] + place[1]))))
+    return found
 
 
 def transform(rect, orient):
@@ -702,7 +709,6 @@ def check_pin_layers(design, settings, signals, sides, report):
 def check_top_pins(design, settings, revision, report):
     sides = pin_sides(design)
     slices = [design.box(name) for name, (master, _) in design.components.items() if master == TARGETS["kmb_top"]["slice"]]
-    keepout = TARGETS["kmb_top"]["keepout_um"]
     wrong, counted = [], 0
     for name, pin in design.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -718,13 +724,53 @@ def check_top_pins(design, settings, revision, report):
             column = max((box[2] for box in slices if box), default=None)
             if column is None or any(rect[1] < column for rect in pin["rects"]):
                 wrong.append(f"{name} west of the north-east column")
-        elif name.startswith("km_") and revision == "eco":
-            if any(rect[2] < design.die[1] + keepout for rect in pin["rects"]):
-                wrong.append(f"{name} beside the keep-out")
     report.item("pins/side", not wrong, "; ".join(wrong[:6]) + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "")
                 if wrong else f"all {counted} signal pins on their edges ({revision})")
     signals = [name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")]
     check_pin_layers(design, settings, signals, sides, report)
+
+
+def base_pins(path):
+    """{pin: facts} of a design's PINS section, read without the rest of it."""
+    text = read_text(path)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    sections = def_sections(text)
+    if not units or "PINS" not in sections:
+        raise Unreadable(f"{path}: no UNITS or no PINS section")
+    return {unescape(words[0]): parse_pin(words, int(units.group(1))) for words in statements(sections["PINS"])}
+
+
+def check_moved_pins(design, targets, base, report):
+    """The revision's moved pins: layers, height above the keep-out and on the edge, and the base's order."""
+    pattern = targets["moved_pins"]
+    moved = sorted(name for name in design.pins if fnmatch.fnmatchcase(name, pattern))
+    if not moved:
+        raise Unreadable(f"no pin matches {pattern}")
+    _, y1, _, y2 = design.die
+    lowest = y1 + targets["keepout_um"] + targets["keepout_clearance_um"]
+    middle = (y1 + y2) / 2
+    wrong = []
+    for name in moved:
+        rects = design.pins[name]["rects"]
+        layers = {rect[0] for rect in rects}
+        if not rects or layers - set(targets["moved_layers"]):
+            wrong.append(f"{name} on {' '.join(sorted(layers)) or 'no layer'}")
+        elif min(rect[2] for rect in rects) < lowest - 1e-6:
+            wrong.append(f"{name} at {min(rect[2] for rect in rects):.3f} um, under {lowest:g} um")
+        elif min(rect[2] for rect in rects) < middle:
+            wrong.append(f"{name} in the lower half of the edge")
+    report.item("pins/moved", not wrong, "; ".join(wrong[:6]) + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "") if wrong
+                else f"{len(moved)} pins on {' and '.join(targets['moved_layers'])}, {lowest - y1 - targets['keepout_um']:g} um or "
+                     f"more above the keep-out and in the upper half of the edge")
+
+    missing = [name for name in moved if name not in base or not base[name]["rects"]]
+    if missing:
+        raise Unreadable(f"the base has no placed pin {missing[0]}")
+    north = sorted(moved, key=lambda name: (min(rect[1] for rect in base[name]["rects"]), name))
+    east = sorted(moved, key=lambda name: (-max(rect[4] for rect in design.pins[name]["rects"]), name))
+    first = next((index for index, (old, new) in enumerate(zip(north, east)) if old != new), None)
+    report.item("pins/order", first is None, f"pin {first} along the edge is {east[first]}, where the north edge had {north[first]}"
+                if first is not None else f"{len(moved)} pins from north to south in the base's order from west to east")
 
 
 def check_keepout(design, report):
@@ -852,6 +898,7 @@ def main():
     parser.add_argument("--settings", type=Path, required=True, help="the level's flow settings (plain Tcl 'set' commands)")
     parser.add_argument("--lef", type=Path, action="append", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--revision", choices=("base", "eco"), default="base", help="pin plan of the top")
+    parser.add_argument("--base", type=Path, help="the base's design, for the pin order of the revision")
     args = parser.parse_args()
 
     report = Report()
@@ -864,6 +911,10 @@ def main():
         if design.design not in TARGETS:
             raise Unreadable(f"{design.design} is no level of the design ({', '.join(TARGETS)})")
         targets = TARGETS[design.design]
+        if args.revision == "eco":
+            if design.design != "kmb_top" or args.base is None:
+                raise Unreadable("the revision is a kmb_top and is checked against the base's design (--base)")
+            targets = TARGETS["kmb_top_eco"]
         print(f"check_floorplan: {design.design} from {args.def_file}")
         if design.design == "kmb_slice":
             check_utilization(design, targets, settings, report)
@@ -872,6 +923,8 @@ def main():
             check_outline(design, report)
             check_keepout(design, report)
             check_top_pins(design, settings, args.revision, report)
+            if args.revision == "eco":
+                check_moved_pins(design, targets, base_pins(args.base), report)
             check_channels(design, report)
         check_macros(design, report)
         check_layers(design, targets, settings, report)

@@ -103,9 +103,60 @@ def test_top_supply_in_keepout(tmp_path):
     assert code == 1 and failed(output) == {"keepout"}, output
 
 
-def test_top_eco_pin_plan(tmp_path):
-    code, output = run(CASES / "kmb_top.def", CASES / "kmb_top.cfg.tcl", "--revision", "eco")
-    assert code == 1 and failed(output) == {"pins/side"}, output
+# kernel-map pins of the base's north edge, west to east, and their places on the revision's east edge
+EAST_PINS = [("km_valid[0]", 670000, 330000), ("km_data[0]", 672000, 328000), ("km_data[1]", 674000, 326000),
+             ("km_credit[0]", 676000, 324000), ("km_done", 678000, 322000)]
+
+
+def revision(tmp_path, places=EAST_PINS, layer="M4"):
+    edits = [(f"+ LAYER M5 ( -12 -12 ) ( 12 12 )\n        + PLACED ( {x} 344988 ) N",
+              f"+ LAYER {layer} ( -42 -12 ) ( 42 12 )\n        + PLACED ( 724958 {y} ) N")
+             for (_, x, _), (_, _, y) in zip(EAST_PINS, places)]
+    return variant(tmp_path, "kmb_top_eco.def", "kmb_top.def", *edits)
+
+
+def run_revision(def_file, *extra):
+    return run(def_file, CASES / "kmb_top.cfg.tcl", "--revision", "eco", *extra)
+
+
+def test_top_eco_pin_plan():
+    code, output = run_revision(CASES / "kmb_top.def", "--base", str(CASES / "kmb_top.def"))
+    assert code == 1 and {"pins/side", "pins/moved"} <= failed(output), output
+
+
+def test_top_eco_passes(tmp_path):
+    code, output = run_revision(revision(tmp_path), "--base", str(CASES / "kmb_top.def"))
+    assert code == 0, output
+    assert "5 pins from north to south in the base's order" in output, output
+
+
+def test_top_eco_pin_near_keepout(tmp_path):
+    places = EAST_PINS[:4] + [("km_done", 678000, 79000)]
+    code, output = run_revision(revision(tmp_path, places), "--base", str(CASES / "kmb_top.def"))
+    assert code == 1 and failed(output) == {"pins/moved"}, output
+    assert "under 80 um" in output, output
+
+
+def test_top_eco_pin_low_on_edge(tmp_path):
+    places = EAST_PINS[:4] + [("km_done", 678000, 120000)]
+    code, output = run_revision(revision(tmp_path, places), "--base", str(CASES / "kmb_top.def"))
+    assert code == 1 and failed(output) == {"pins/moved"}, output
+
+
+def test_top_eco_pins_out_of_order(tmp_path):
+    places = [EAST_PINS[1], EAST_PINS[0]] + EAST_PINS[2:]
+    code, output = run_revision(revision(tmp_path, places), "--base", str(CASES / "kmb_top.def"))
+    assert code == 1 and failed(output) == {"pins/order"}, output
+
+
+def test_top_eco_pin_layer(tmp_path):
+    code, output = run_revision(revision(tmp_path, layer="M2"), "--base", str(CASES / "kmb_top.def"))
+    assert code == 1 and failed(output) == {"pins/moved", "pins/layers"}, output
+
+
+def test_top_eco_needs_base(tmp_path):
+    code, output = run_revision(revision(tmp_path))
+    assert code == 2 and "--base" in output, output
 
 
 @pytest.mark.parametrize("edit", [
