@@ -426,3 +426,74 @@ scan-shift-%: FORCE
 	$(call run_scan_shift,$(SCAN_OUT)/$*/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_SEED),$(SCAN_THREADS),$(SCAN_OUT)/$*/sim.log)
 	python3 scripts/scan_shift.py check --out $(SCAN_OUT)/$*
 
+# ECO: the revision of the routed top, built beside the base in a folder of its own
+.PHONY: eco eco-check eco-floorplan-check eco-flat-timing eco-scan-shift
+ECO := $(BUILD)/kmb_top_eco
+ECO_THREADS ?= 4
+kmb_top_eco_MACRO_LEFS = $(kmb_top_MACRO_LEFS)
+kmb_top_eco_MACRO_LIBS_SS = $(kmb_top_MACRO_LIBS_SS)
+kmb_top_eco_MACRO_LIBS_TT = $(kmb_top_MACRO_LIBS_TT)
+kmb_top_eco_MACRO_LIBS_FF = $(kmb_top_MACRO_LIBS_FF)
+kmb_top_eco_MACRO_GDS = $(kmb_top_MACRO_GDS)
+
+$(ECO)/eco.inputs: $(TOP)/6_route.odb FORCE
+	$(call stamp,$(TOP)/6_route.def $(TOP)/6_route.spef eco/eco.py $(call sdc_files,kmb_top_eco) $(SDC_DIR)/kmb_top.crossings.sdc \
+	  flow/setup.tcl flow/checks.tcl flow/report.tcl flow/kmb_top.cfg.tcl flow/kmb_top_eco.cfg.tcl tools/tools.mk \
+	  $(kmb_top_MACRO_LEFS) $(kmb_top_MACRO_LIBS_SS) $(kmb_top_MACRO_LIBS_FF),\
+	  $(PNR_VERSION) $(shell openroad -version 2>/dev/null) $(PLATFORM_SUM) $(ECO_THREADS) $(DONT_USE))
+
+# The script edits the base's routed DEF in OpenROAD's Python, and routes and fills in the layout tool.
+$(ECO)/6_route.odb: $(ECO)/eco.inputs
+	LEVEL=kmb_top RESULTS_DIR=$(ECO) FLOW_DIR=flow MACRO_LEFS="$(kmb_top_MACRO_LEFS)" CORNERS="SS FF" \
+	MACRO_LIBS_SS="$(kmb_top_MACRO_LIBS_SS)" MACRO_LIBS_FF="$(kmb_top_MACRO_LIBS_FF)" \
+	SDC_FUNC=$(call sdc_file,kmb_top_eco,func) DONT_USE="$(DONT_USE)" LAYOUT_COMMAND="$(call eco_layout,$(ECO_THREADS))" \
+	python3 eco/eco.py --base $(TOP)/6_route.def --base-spef $(TOP)/6_route.spef --threads $(ECO_THREADS) \
+	  > $(ECO)/eco.log 2>&1 || { tail -n 40 $(ECO)/eco.log; exit 1; }
+	grep '^eco: ' $(ECO)/eco.log
+
+eco: $(ECO)/6_route.odb $(ECO)/6_route.gds
+
+# The own count against the base: changed instances, flip-flops, clock wiring, slices and their views.
+# It also holds the moved interfaces to their budgets (ps), because the sign-off binds these ports
+# to the first matching entry, which is the base's 470 ps of the locked limits.
+ECO_BUDGETS := km_*=647 vox_*=588
+
+eco-check: eco
+	python3 scripts/eco_count.py --base $(TOP)/6_route.def --revision $(ECO)/6_route.def $(SLICE_LEF_ARGS) --lef $(SLICE)/kmb_slice.lef \
+	  $(addprefix --clock ,$(kmb_top_CLOCKS)) \
+	  $(addprefix --view ,$(kmb_top_MACRO_LEFS) $(kmb_top_MACRO_LIBS_SS) $(kmb_top_MACRO_LIBS_FF) $(kmb_top_MACRO_GDS)) \
+	  $(addprefix --base-stamp ,$(TOP)/2_floorplan.inputs $(TOP)/6_route.inputs $(TOP)/gds.inputs) \
+	  $(addprefix --revision-stamp ,$(ECO)/eco.inputs $(ECO)/gds.inputs) \
+	  --constraints $(ECO)/6_route.func.sdc $(addprefix --budget ,$(ECO_BUDGETS))
+
+eco-floorplan-check: eco
+	python3 scripts/check_floorplan.py $(ECO)/6_route.def --settings flow/kmb_top.cfg.tcl $(SLICE_LEF_ARGS) \
+	  --lef $(SLICE)/kmb_slice.lef --revision eco --base $(TOP)/6_route.def
+
+# flat timing of the revision, run as the base's is
+ECO_FLAT ?= build/flat_eco
+ECO_FLAT_LOGS = $(foreach run,$(FLAT_RUNS),$(ECO_FLAT)/$(run).log)
+
+eco-flat-timing:
+	$(MAKE) -k $(foreach run,$(FLAT_RUNS),$(ECO_FLAT)/$(run).pass) || { grep -H -x 'FLAT TIMING [A-Z]*' $(ECO_FLAT_LOGS); exit 1; }
+	grep -H -x 'FLAT TIMING PASS' $(ECO_FLAT_LOGS)
+
+$(ECO_FLAT)/%.pass: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) CHECKS="$(call flat_checks,$*)" \
+	LIBS="$(LIB_$(call flat_corner,$*)) $(SRAM_LIB)" SDC=$(call sdc_file,kmb_top_eco,$(call flat_mode,$*)) \
+	TOP_NETLIST=$(ECO)/6_route.v TOP_SPEF=$(ECO)/6_route.spef SLICE_NETLIST=$(SLICE)/6_route.v SLICE_SPEF=$(SLICE)/6_route.spef \
+	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(ECO_FLAT)/$*.rpt \
+	$(call run_timing,scripts/flat_timing.tcl,$(ECO_FLAT)/$*.log,$(FLAT_THREADS))
+	grep -x 'FLAT TIMING PASS' $(ECO_FLAT)/$*.log > $@
+
+# scan shift through every chain of the revision's netlist, whose chains are the base's
+eco-scan-shift: FORCE
+	python3 scripts/scan_shift.py generate --level kmb_top $(addprefix --netlist ,$(ECO)/6_route.v $(SLICE)/6_route.v) \
+	  --sdc $(call sdc_file,kmb_top_eco,shift) --cell-models $(CELL_MODELS) --models $(SRAM_MODELS) \
+	  $(addprefix --report ,$(kmb_top_SCAN_REPORTS)) $(addprefix --settings ,$(kmb_top_SCAN_SETTINGS)) \
+	  --seed $(SCAN_SEED) $(SCAN_FLAGS) --out $(SCAN_OUT)/kmb_top_eco
+	$(call run_scan_shift,$(SCAN_OUT)/kmb_top_eco/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_SEED),$(SCAN_THREADS),\
+	  $(SCAN_OUT)/kmb_top_eco/sim.log)
+	python3 scripts/scan_shift.py check --out $(SCAN_OUT)/kmb_top_eco
