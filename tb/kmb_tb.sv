@@ -71,11 +71,18 @@ module kmb_tb;
   int csr_latency = 0;
 
   // reset and cycle tracking
+  // Each domain is followed through a two-flop synchronizer of the bench's
+  // own, which is also the receiver's, so a pulse that one edge samples is
+  // followed like any other.
   longint core_cycle = 0;
-  int core_low_edges = 0;
-  int core_high_edges = 0;
-  int reg_low_edges = 0;
-  int reg_high_edges = 0;
+  logic [1:0] core_sync = 2'b11;
+  logic [1:0] reg_sync = 2'b11;
+  int core_reset_age = 0;
+  int core_tail = 0;
+  int core_out_edges = 0;
+  int reg_reset_age = 0;
+  int reg_tail = 0;
+  int reg_out_edges = 0;
   bit core_armed = 1'b0;
   bit reg_armed = 1'b0;
   logic csr_req_at_edge = 1'b0;
@@ -180,36 +187,57 @@ module kmb_tb;
     end
   endfunction
 
+  // a beat or an entry now belongs to a layer that a reset will abort
   function automatic bit core_reset_pending();
-    return !core_rst_n || core_high_edges < 2;
+    return !core_rst_n || core_sync != 2'b11 || core_reset_age > 0;
+  endfunction
+
+  // the receiver takes its reset at the coming edge, and so does the core
+  function automatic bit core_reset_next();
+    return core_sync[1] == 1'b0;
+  endfunction
+
+  // the coming edge is one at which a km_credit pulse must not count
+  function automatic bit core_credit_ignored();
+    return !core_rst_n || core_sync != 2'b11 || core_tail > 0;
   endfunction
 
   // edge counters
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
-    if (!core_rst_n) begin
-      core_high_edges <= 0;
-      if (core_low_edges < 1000000) core_low_edges <= core_low_edges + 1;
+    core_sync <= {core_sync[0], core_rst_n};
+    if (!core_sync[1]) begin
+      if (core_reset_age < 1000000) core_reset_age <= core_reset_age + 1;
+      core_tail <= CORE_RESET_TAIL;
+      core_out_edges <= 0;
+    end else if (core_tail > 0) begin
+      core_reset_age <= core_reset_age + 1;
+      core_tail <= core_tail - 1;
     end else begin
-      core_low_edges <= 0;
-      if (core_high_edges < 1000000) core_high_edges <= core_high_edges + 1;
+      core_reset_age <= 0;
+      if (core_out_edges < 1000000) core_out_edges <= core_out_edges + 1;
     end
   end
 
   always @(posedge reg_clk) begin
     csr_req_at_edge <= csr_req;
-    if (!reg_rst_n) begin
-      reg_high_edges <= 0;
-      if (reg_low_edges < 1000000) reg_low_edges <= reg_low_edges + 1;
+    reg_sync <= {reg_sync[0], reg_rst_n};
+    if (!reg_sync[1]) begin
+      if (reg_reset_age < 1000000) reg_reset_age <= reg_reset_age + 1;
+      reg_tail <= REG_RESET_TAIL;
+      reg_out_edges <= 0;
+    end else if (reg_tail > 0) begin
+      reg_reset_age <= reg_reset_age + 1;
+      reg_tail <= reg_tail - 1;
     end else begin
-      reg_low_edges <= 0;
-      if (reg_high_edges < 1000000) reg_high_edges <= reg_high_edges + 1;
+      reg_reset_age <= 0;
+      if (reg_out_edges < 1000000) reg_out_edges <= reg_out_edges + 1;
     end
   end
 
   // core-side checks and drivers, away from the rising edge
   always @(negedge core_clk) begin
-    if (!core_rst_n && core_low_edges >= 3) core_armed = 1'b1;
+    if (core_reset_age > 0) core_armed = 1'b1;
     check_unknowns();
     check_ready();
     watch_link();
@@ -218,7 +246,7 @@ module kmb_tb;
   end
 
   function automatic void check_unknowns();
-    if (!core_armed || (!core_rst_n && core_low_edges < 3)) return;
+    if (!core_armed) return;
     if ($isunknown(vox_ready)) fail("vox_ready is unknown");
     if ($isunknown(km_valid)) fail("km_valid is unknown");
     if ($isunknown(km_done)) fail("km_done is unknown");
@@ -231,9 +259,9 @@ module kmb_tb;
     bit in_reset;
     bit after_reset;
     bit draining;
-    in_reset = (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges < 2);
-    after_reset = core_rst_n && core_high_edges < 2 + CLEAR_GUARD;
-    if (!core_rst_n) begin
+    in_reset = core_reset_age > 0;
+    after_reset = core_out_edges < CLEAR_GUARD;
+    if (in_reset) begin
       lasts_taken = layers_done;
       last_grace = 1'b0;
       clear_left = 0;
@@ -243,7 +271,7 @@ module kmb_tb;
     draining = lasts_taken > layers_done && !last_grace;
     if (vox_ready === 1'b1) begin
       if (in_reset) fail("vox_ready is high while the core is in reset");
-      else if (after_reset) fail($sformatf("vox_ready rose %0d cycles after the core reset ended, before the clear can have completed", core_high_edges - 2));
+      else if (after_reset) fail($sformatf("vox_ready rose %0d cycles after the core reset ended, before the clear can have completed", core_out_edges));
       else if (draining) fail("vox_ready is high after the cycle that follows the vox_last beat, before km_done");
       else if (clear_left > 0) fail($sformatf("vox_ready rose %0d cycles after km_done, before the clear can have completed", CLEAR_GUARD - clear_left));
       if (ready_previous !== 1'b1) intake_closed = 1'b0;
@@ -300,23 +328,32 @@ module kmb_tb;
     logic [63:0] entry;
     int position;
     longint entries_before;
+    bit aborted;
+    bit spam;
 
     if (case_serial != monitor_seen_serial) start_monitor_case();
 
-    // the receiver is reset with core_rst_n, and returns no credit until the core is out of reset
-    if (!core_rst_n) begin
+    // The receiver takes its reset at the same edge as the core, and the
+    // entries of the cycle before are lost with it. Credits are sent only
+    // for edges at which the interface says they do not count.
+    spam = credit_spam && core_credit_ignored();
+    if (core_reset_next()) begin
       for (int lane = 0; lane < LANE_COUNT; lane++) held[lane] = 0;
-      km_credit = credit_spam ? 8'hff : 8'h00;
+      km_credit = spam ? 8'hff : 8'h00;
       reset_layer_state();
-      if (core_low_edges >= 3 && (km_valid !== '0 || km_done !== 1'b0)) fail("km_valid or km_done is high while the core is in reset");
+      if (core_reset_age > 0 && (km_valid !== '0 || km_done !== 1'b0)) fail("km_valid or km_done is high while the core is in reset");
       km_done_previous = 1'b0;
       return;
     end
-    if (core_high_edges < 2) begin
-      km_credit = '0;
+    if (core_reset_age > 0) begin
+      km_credit = spam ? 8'hff : 8'h00;
       if (km_valid !== '0 || km_done !== 1'b0) fail("km_valid or km_done is high while the core is in reset");
       return;
     end
+
+    // entries sent after a reset input was sampled and before the reset acts
+    // belong to the aborted layer, so they only count against the credits
+    aborted = core_reset_pending();
 
     // arrivals, checked against the credits returned in earlier cycles
     arrived = '0;
@@ -327,6 +364,7 @@ module kmb_tb;
       entry = km_data[64 * lane +: 64];
       if (held[lane] >= LINK_CREDITS) fail($sformatf("lane %0d sent an entry with no credit left (%0d entries outstanding in the receiver)", lane, held[lane]));
       if ($isunknown(entry)) fail($sformatf("lane %0d sent an entry with unknown bits: %h", lane, entry));
+      if (aborted) continue;
       if (monitor_layer > armed_layer || monitor_layer >= layer_count) begin
         fail($sformatf("lane %0d sent an entry outside a layer (after km_done of layer %0d)", lane, monitor_layer - 1));
         continue;
@@ -350,7 +388,7 @@ module kmb_tb;
     end
 
     // throughput window: every lane that has entries in the layer is sending
-    if (arrived != '0 && monitor_layer <= armed_layer && monitor_layer < layer_count) begin
+    if (arrived != '0 && !aborted && monitor_layer <= armed_layer && monitor_layer < layer_count) begin
       if (!layer_seen_entry) begin
         layer_seen_entry = 1'b1;
         if (monitor_layer == 0) starve_left = starve_cycles;
@@ -386,11 +424,12 @@ module kmb_tb;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       if (arrived[lane]) held[lane]++;
     end
+    if (spam) km_credit = 8'hff;
     if (starve_left > 0) starve_left--;
     check_turn();
 
     // layer end
-    if (km_done === 1'b1) begin
+    if (km_done === 1'b1 && !aborted) begin
       if (km_done_previous) fail("km_done was high for more than one cycle");
       else if (arrived != '0) fail($sformatf("km_done came in the same cycle as an entry of layer %0d", monitor_layer));
       else if (monitor_layer > armed_layer || monitor_layer >= layer_count) fail($sformatf("km_done came with no layer in progress (after km_done of layer %0d)", monitor_layer - 1));
@@ -577,9 +616,9 @@ module kmb_tb;
   always @(negedge reg_clk) begin
     bit quiet;
     bit resetting;
-    if (!reg_rst_n && reg_low_edges >= 3) reg_armed = 1'b1;
-    quiet = (!reg_rst_n && reg_low_edges >= 3) || (reg_rst_n && reg_high_edges < 2);
-    resetting = !reg_rst_n || reg_high_edges < 2;
+    if (reg_reset_age > 0) reg_armed = 1'b1;
+    quiet = reg_reset_age > 0;
+    resetting = !reg_rst_n || reg_sync != 2'b11 || reg_reset_age > 0 || reg_out_edges < 2;
     if (reg_armed) begin
       if ($isunknown(csr_ack)) fail("csr_ack is unknown");
       if (quiet && csr_ack === 1'b1) fail("csr_ack is high while the register port is in reset");
@@ -588,6 +627,9 @@ module kmb_tb;
         if (csr_ack === 1'b0 && csr_ack_previous === 1'b1 && csr_req_at_edge === 1'b1) fail("csr_ack fell while csr_req was still high");
         if (csr_ack === 1'b1 && $isunknown(csr_rdata)) fail("csr_rdata is unknown while csr_ack is high");
         if (csr_ack === 1'b1 && csr_ack_previous === 1'b1 && csr_rdata !== csr_rdata_previous) fail($sformatf("csr_rdata changed from %h to %h while csr_ack was high", csr_rdata_previous, csr_rdata));
+      end
+      if (csr_ack === 1'b1 && csr_ack_previous !== 1'b1 && !resetting && (core_reset_age > 0 || core_out_edges < CLEAR_GUARD)) begin
+        fail($sformatf("csr_ack rose %0d core cycles after the core reset ended, before the clear that follows it can have completed", core_out_edges));
       end
       if (csr_ack === 1'b1 && csr_ack_previous !== 1'b1) reg_progress = core_cycle;
     end
@@ -616,6 +658,34 @@ module kmb_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // A pulse that one edge alone samples: the input falls three quarters of a
+  // period after one rising edge and rises a quarter period after the next.
+  task automatic core_reset_edge();
+    @(posedge core_clk);
+    #(core_period * 0.75);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  // the same on reg_clk, which abandons the access in progress
+  task automatic reg_reset_edge();
+    @(posedge reg_clk);
+    #(REG_PERIOD - REG_DRIVE_DELAY);
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    csr_we = 1'b0;
+    @(posedge reg_clk);
+    #(REG_DRIVE_DELAY);
+    reg_rst_n = 1'b1;
+
+    // the port takes the reset at the second edge from here and keeps it for
+    // REG_RESET_TAIL edges more, so the next drive point is the first cycle
+    // after it
+    reg_step(2 + REG_RESET_TAIL);
+  endtask
+
   task automatic reg_reset_pulse();
     reg_step();
     reg_rst_n = 1'b0;
@@ -623,10 +693,7 @@ module kmb_tb;
     csr_we = 1'b0;
     reg_step(4);
     reg_rst_n = 1'b1;
-
-    // two edges later the port is out of reset, so the next drive point is
-    // the first cycle after the reset ends
-    reg_step(2);
+    reg_step(2 + REG_RESET_TAIL);
   endtask
 
   task automatic wait_ready(string what);
@@ -696,11 +763,6 @@ module kmb_tb;
       end
     end
   endtask
-
-  // the core carries out no access until 32 cycles after its reset ends
-  function automatic void check_ack_after_reset();
-    if (!core_rst_n || core_high_edges < 2 + ACCESS_HOLDOFF) fail($sformatf("csr_ack was high %0d core cycles after the core reset ended, before the core can have carried out the access", core_high_edges - 2));
-  endfunction
 
   task automatic csr_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] ignored;
@@ -928,23 +990,63 @@ module kmb_tb;
   endtask
 
   // core reset alone in mid-insert, mid-walk and mid-clear
-  task automatic core_reset_restart(bit spam);
-    core_reset_assert();
-    new_case();
-    start_layer(0);
-    core_step(3);
-    credit_spam = spam;
-    core_step(30);
-    credit_spam = 1'b0;
-    credit_hold_mask = '0;
-    core_step(4);
+  task automatic core_reset_restart(bit spam, bit one_edge);
+    logic [31:0] stride;
 
-    // the insert beat is already offered, and the register access starts
-    // in the first reg_clk cycle after the release
-    core_rst_n = 1'b1;
-    csr_write(REG_STRIDE, stride_with_pattern(0, 32'haaaa_aaaa));
-    if (layer_first_cycle[0] >= 0) fail("bench: the layer's first beat was taken before its STRIDE write completed");
+    // The layer's first beat is offered through the reset, and STRIDE is
+    // written in the first reg_clk cycle after the input rises. The write is
+    // acknowledged only after the clear, so the beat may be taken first,
+    // which is allowed only for a layer that needs the reset value.
+    if (stride_with_pattern(0, '0) !== '0) fail("bench: the layer needs a STRIDE value other than the reset value, so its first beat cannot be offered through a reset");
+    stride = stride_with_pattern(0, 32'haaaa_aaaa);
+    credit_spam = spam;
+    if (one_edge) begin
+      core_reset_edge();
+      new_case();
+      start_layer(0);
+    end else begin
+      core_reset_assert();
+      new_case();
+      start_layer(0);
+      core_step(37);
+      core_rst_n = 1'b1;
+    end
+
+    fork
+      csr_write(REG_STRIDE, stride);
+      begin
+        while (core_reset_pending()) core_step();
+        credit_spam = 1'b0;
+        credit_hold_mask = '0;
+      end
+    join
     run_layers(1'b1);
+    csr_expect(REG_STRIDE, stride, "STRIDE written in the first reg_clk cycle after a core reset");
+  endtask
+
+  // a layer run to its middle: half its beats taken, or a quarter of its
+  // entries sent
+  task automatic layer_to_insert_middle();
+    new_case();
+    csr_write(REG_STRIDE, stride_with_pattern(0, 32'h5555_5555));
+    start_layer(0);
+    while (drive_seen_serial != drive_serial || drive_ptr < (layer_first_beat[0] + layer_first_beat[1]) / 2) core_step();
+  endtask
+
+  task automatic layer_to_walk_middle(string what);
+    new_case();
+    csr_write(REG_STRIDE, stride_with_pattern(0, 32'h5555_5555));
+    start_layer(0);
+    wait_beats_taken(0);
+    while (layer_entries < layer_expected_entries(0) / 4 && layers_done == 0) core_step();
+    if (layers_done != 0) fail($sformatf("bench: the layer finished before the %s", what));
+  endtask
+
+  task automatic layer_to_clear(string what);
+    new_case();
+    run_layers(1'b0);
+    core_step(100);
+    if (vox_ready !== 1'b0) fail($sformatf("bench: the clear had ended before the %s", what));
   endtask
 
   task automatic run_core_reset();
@@ -956,11 +1058,8 @@ module kmb_tb;
     wait_ready("after reset");
 
     // mid-insert
-    new_case();
-    csr_write(REG_STRIDE, stride_with_pattern(0, 32'h5555_5555));
-    start_layer(0);
-    while (drive_ptr < (layer_first_beat[0] + layer_first_beat[1]) / 2) core_step();
-    core_reset_restart(1'b0);
+    layer_to_insert_middle();
+    core_reset_restart(1'b0, 1'b0);
     check_counters("after a core reset in mid-insert");
 
     // mid-walk, with entries outstanding on lanes 0 to 3
@@ -982,38 +1081,48 @@ module kmb_tb;
     if (layers_done != 0) fail("bench: the layer finished before the mid-walk reset");
     core_step(20);
     $display("core reset in mid-walk with %0d, %0d, %0d and %0d entries outstanding on lanes 0 to 3", held[0], held[1], held[2], held[3]);
-    core_reset_restart(1'b1);
+    core_reset_restart(1'b1, 1'b0);
     check_counters("after a core reset in mid-walk");
 
     // mid-clear
     wait_ready("after the layer");
-    new_case();
-    run_layers(1'b0);
-    core_step(100);
-    if (vox_ready !== 1'b0) fail("bench: the clear had ended before the mid-clear reset");
-    core_reset_restart(1'b0);
+    layer_to_clear("mid-clear reset");
+    core_reset_restart(1'b0, 1'b0);
     check_counters("after a core reset in mid-clear");
 
-    // shortest reset in mid-walk
-    // The slices take the reset one cycle after the top, so with the pin low
-    // for SHORT_RESET edges the two levels are in reset together for only
-    // two cycles, while entries, requests and responses cross between them.
+    // shortest reset that the integration allows, in mid-walk, with entries,
+    // requests and responses crossing between the top and the slices
     wait_ready("after the layer");
-    new_case();
-    csr_write(REG_STRIDE, stride_with_pattern(0, 32'h5555_5555));
-    start_layer(0);
-    wait_beats_taken(0);
-    while (layer_entries < layer_expected_entries(0) / 4 && layers_done == 0) core_step();
-    if (layers_done != 0) fail("bench: the layer finished before the short reset");
+    layer_to_walk_middle("short reset");
     $display("core reset of %0d cycles in mid-walk after %0d entries", SHORT_RESET, layer_entries);
     core_reset_assert();
     credit_spam = 1'b1;
     core_step(SHORT_RESET);
-    credit_spam = 1'b0;
     core_rst_n = 1'b1;
+    while (core_reset_pending()) core_step();
+    credit_spam = 1'b0;
     new_case();
     run_layers(1'b0);
     check_counters("after a short core reset in mid-walk");
+
+    // pulses that one edge samples, in mid-insert, mid-walk and mid-clear
+    wait_ready("after the layer");
+    layer_to_insert_middle();
+    $display("one-edge core reset in mid-insert after %0d beats", drive_ptr - layer_first_beat[0]);
+    core_reset_restart(1'b0, 1'b1);
+    check_counters("after a one-edge core reset in mid-insert");
+
+    wait_ready("after the layer");
+    layer_to_walk_middle("one-edge reset");
+    $display("one-edge core reset in mid-walk after %0d entries", layer_entries);
+    core_reset_restart(1'b1, 1'b1);
+    check_counters("after a one-edge core reset in mid-walk");
+
+    wait_ready("after the layer");
+    layer_to_clear("one-edge mid-clear reset");
+    $display("one-edge core reset in mid-clear");
+    core_reset_restart(1'b0, 1'b1);
+    check_counters("after a one-edge core reset in mid-clear");
   endtask
 
   // register reset alone, and register accesses that meet a core reset
@@ -1062,6 +1171,50 @@ module kmb_tb;
     join
     check_counters("with register resets during the layer");
 
+    // one-edge register resets while a layer runs: in mid-insert, meeting a
+    // read, in mid-walk, meeting an acknowledged write, and in mid-clear,
+    // each followed by a read in the first cycle after the reset
+    csr_write(REG_CONTROL, 32'h1);
+    new_case();
+    start_layer(0);
+    fork
+      begin
+        wait_beats_taken(0);
+        wait_layers_done(1);
+      end
+      begin
+        while (drive_seen_serial != drive_serial || drive_ptr < (layer_first_beat[0] + layer_first_beat[1]) / 2) reg_step();
+        csr_start(1'b0, REG_ID, '0);
+        reg_step();
+        if (layer_first_cycle[0] < 0 || drive_ptr >= layer_first_beat[1]) fail("bench: the one-edge register reset came outside the insert");
+        reg_reset_edge();
+        csr_start_now(1'b0, REG_STRIDE, '0);
+        csr_wait_ack(data);
+        csr_finish();
+        if (data !== stride_b) fail($sformatf("STRIDE reads %h in the first cycle after a one-edge register reset in mid-insert, expected %h", data, stride_b));
+
+        while (layer_entries < layer_expected_entries(0) / 4 && layers_done == 0) reg_step();
+        csr_start(1'b1, REG_STRIDE, stride_a);
+        csr_wait_ack(data);
+        if (layers_done != 0 || layer_entries == 0) fail("bench: the one-edge register reset came outside the walk");
+        reg_reset_edge();
+        csr_start_now(1'b0, REG_STRIDE, '0);
+        csr_wait_ack(data);
+        csr_finish();
+        if (data !== stride_a) fail($sformatf("STRIDE reads %h in the first cycle after a one-edge register reset met its acknowledged write, expected %h", data, stride_a));
+
+        wait_layers_done(1);
+        reg_step();
+        if (vox_ready !== 1'b0) fail("bench: the one-edge register reset came after the clear");
+        reg_reset_edge();
+        csr_start_now(1'b0, REG_STRIDE, '0);
+        csr_wait_ack(data);
+        csr_finish();
+        if (data !== stride_a) fail($sformatf("STRIDE reads %h in the first cycle after a one-edge register reset in mid-clear, expected %h", data, stride_a));
+      end
+    join
+    check_counters("with one-edge register resets during the layer");
+
     // core reset before the core acts: a read, then a write
     csr_write(REG_STRIDE, stride_a);
     core_reset_assert();
@@ -1073,7 +1226,6 @@ module kmb_tb;
     end
     core_reset_release();
     csr_wait_ack(data);
-    check_ack_after_reset();
     csr_finish();
     if (data !== 32'h0) fail($sformatf("a read of STRIDE that met a core reset returned %h, not the value after the reset", data));
 
@@ -1086,7 +1238,6 @@ module kmb_tb;
     end
     core_reset_release();
     csr_wait_ack(data);
-    check_ack_after_reset();
     csr_finish();
     csr_expect(REG_STRIDE, stride_b, "STRIDE written while the core was in reset");
 
@@ -1106,7 +1257,6 @@ module kmb_tb;
     end
     core_reset_release();
     csr_wait_ack(data);
-    check_ack_after_reset();
     csr_finish();
     csr_expect(REG_STRIDE, stride_a, "STRIDE after its write met a core reset");
 
@@ -1117,9 +1267,33 @@ module kmb_tb;
     reg_step(13);
     core_reset_release();
     csr_wait_ack(data);
-    check_ack_after_reset();
     csr_finish();
     if (data !== 32'h0) fail($sformatf("a read of STRIDE that met a core reset after the core acted returned %h, not the value after the reset", data));
+
+    // one-edge core resets that meet an access after the core acted, a write
+    // and then a read, and a write before the core acts
+    wait_ready("after a core reset");
+    csr_start(1'b1, REG_STRIDE, stride_b);
+    reg_step(halfway);
+    core_reset_edge();
+    csr_wait_ack(data);
+    csr_finish();
+    csr_expect(REG_STRIDE, stride_b, "STRIDE after its write met a one-edge core reset");
+
+    wait_ready("after a core reset");
+    csr_start(1'b0, REG_STRIDE, '0);
+    reg_step(halfway);
+    core_reset_edge();
+    csr_wait_ack(data);
+    csr_finish();
+    if (data !== 32'h0) fail($sformatf("a read of STRIDE that met a one-edge core reset after the core acted returned %h, not the value after the reset", data));
+
+    wait_ready("after a core reset");
+    csr_start(1'b1, REG_STRIDE, stride_a);
+    core_reset_edge();
+    csr_wait_ack(data);
+    csr_finish();
+    csr_expect(REG_STRIDE, stride_a, "STRIDE after its write met a one-edge core reset before the core acted");
 
     // core reset while csr_ack is high
     wait_ready("after a core reset");

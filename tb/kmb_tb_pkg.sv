@@ -14,13 +14,19 @@ package kmb_tb_pkg;
 
   // a layer clear writes 256 words, so vox_ready must stay low at least this
   // long after km_done or a core reset; a few cycles are left for where the
-  // clear starts relative to the pulse
+  // clear starts relative to the pulse. The register side sees the core as
+  // not ready until that clear is complete, so csr_ack waits as long.
   localparam int CLEAR_GUARD = 250;
-  localparam int ACCESS_HOLDOFF = 32;
 
-  // core_rst_n is held low for this many core_clk edges in the short reset.
-  // Three is the fewest for which the receiver, reset with the pin, cannot
-  // count an entry that the link sends before its own reset acts.
+  // A domain takes its reset at the third edge after the input falls and
+  // keeps it for this many edges after the last edge at which its
+  // synchronizer's output is low, so a pulse that one edge samples resets
+  // the core for 5 cycles and the register port for 4.
+  localparam int CORE_RESET_TAIL = 4;
+  localparam int REG_RESET_TAIL = 3;
+
+  // core_rst_n is held low for this many core_clk edges in the short reset,
+  // the least that the integration notes allow
   localparam int SHORT_RESET = 3;
 
   // a run of one coarse block goes to one slice; its block change can hold
