@@ -46,6 +46,7 @@ SDC_HELPERS := /opt/signoff
 BUILD := build/flow$(if $(LANES),/lanes$(LANES))
 SLICE := $(BUILD)/kmb_slice
 TOP := $(BUILD)/kmb_top
+ECO := $(BUILD)/kmb_top_eco
 PACKAGE := $(if $(LANES),$(BUILD)/rtl/kmb_pkg.sv,rtl/common/kmb_pkg.sv)
 COMMON_RTL := $(PACKAGE) $(filter-out rtl/common/kmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 SLICE_RTL := $(sort $(wildcard rtl/slice/*.sv))
@@ -273,6 +274,13 @@ handoff-base: top-layout $(TOP)/kmb_top.lef $(SLICE)/handoff.v $(TOP)/handoff.v
 	$(call handoff_manifest,base)
 	cat $(HANDOFF)/base/MANIFEST
 
+handoff-eco: eco $(ECO)/kmb_top.lef $(SLICE)/handoff.v $(ECO)/handoff.v
+	rm -rf $(HANDOFF)/eco
+	$(call handoff_level,eco,kmb_slice,$(SLICE),kmb_slice)
+	$(call handoff_level,eco,kmb_top,$(ECO),kmb_top_eco)
+	$(call handoff_manifest,eco)
+	cat $(HANDOFF)/eco/MANIFEST
+
 # targets
 slice: slice-place slice-abstract
 top: top-place
@@ -329,19 +337,31 @@ ci-checks: slice-place
 	python3 scripts/check_floorplan.py $(SLICE)/4_place.def --settings flow/kmb_slice.cfg.tcl $(SLICE_LEF_ARGS)
 	python3 scripts/slvt_share.py $(SLICE)/4_place.def $(TOP)/1_synth.v
 
-# Whole sign-off, outside CI: every level from its sources to GDS, the sign-off command on each
-# level with its figures recorded, then the project's own checks. Every part runs, and any
-# failure fails the target at the end.
+# Whole sign-off, outside CI: every level and the ECO revision from their sources to GDS, the
+# sign-off command on each with its figures recorded, and the project's own checks. The slice
+# is signed off while the top and the revision are built, and the two tops are signed off side
+# by side with the own checks, because the top's levels check reads the slice's verdict. Every
+# part runs, and any failure fails the target at the end. Logs go to build/signoff-logs.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS := build/signoff-logs
 OWN_CHECKS := floorplan-checks slvt-check four-state scan-shift flat-timing
+ECO_CHECKS := eco-check eco-floorplan-check eco-flat-timing eco-scan-shift
 
 signoff:
-	$(MAKE) slice-layout
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) slice-layout > $(SIGNOFF_LOGS)/slice-layout.log 2>&1 || { tail -n 20 $(SIGNOFF_LOGS)/slice-layout.log; exit 1; }
 	status=0; \
-	signoff run signoff/kmb_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) top-layout || status=1; \
-	signoff run signoff/kmb_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
+	signoff run signoff/kmb_slice.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/kmb_slice.log 2>&1 & slice=$$!; \
+	{ $(MAKE) top-layout && $(MAKE) eco; } > $(SIGNOFF_LOGS)/layout.log 2>&1 || { echo "layout failed"; status=1; }; \
+	wait $$slice || status=1; \
+	signoff run signoff/kmb_top.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/kmb_top.log 2>&1 & top=$$!; \
+	signoff run signoff/kmb_top_eco.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/kmb_top_eco.log 2>&1 & eco=$$!; \
+	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
+	  $(MAKE) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 && echo "own check $$check passed" || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	wait $$top || status=1; \
+	wait $$eco || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/kmb_slice.log $(SIGNOFF_LOGS)/kmb_top.log $(SIGNOFF_LOGS)/kmb_top_eco.log; \
 	exit $$status
 
 floorplan-checks: slice-layout top-route
@@ -428,7 +448,6 @@ scan-shift-%: FORCE
 
 # ECO: the revision of the routed top, built beside the base in a folder of its own
 .PHONY: eco eco-check eco-floorplan-check eco-flat-timing eco-scan-shift
-ECO := $(BUILD)/kmb_top_eco
 ECO_THREADS ?= 4
 kmb_top_eco_MACRO_LEFS = $(kmb_top_MACRO_LEFS)
 kmb_top_eco_MACRO_LIBS_SS = $(kmb_top_MACRO_LIBS_SS)
@@ -497,3 +516,18 @@ eco-scan-shift: FORCE
 	$(call run_scan_shift,$(SCAN_OUT)/kmb_top_eco/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_SEED),$(SCAN_THREADS),\
 	  $(SCAN_OUT)/kmb_top_eco/sim.log)
 	python3 scripts/scan_shift.py check --out $(SCAN_OUT)/kmb_top_eco
+
+# the revision's views for the chip, one session a corner, as the base's
+$(ECO)/abstract.inputs: $(ECO)/6_route.odb FORCE
+	$(call stamp,$(ECO)/6_route.odb $(ECO)/6_route.spef $(call sdc_files,kmb_top_eco) flow/setup.tcl flow/abstract.tcl \
+	  flow/kmb_top.cfg.tcl tools/tools.mk $(foreach corner,SS TT FF,$(kmb_top_MACRO_LIBS_$(corner))),\
+	  $(PNR_VERSION) $(PLATFORM_SUM) $(THREADS))
+
+$(ECO)/kmb_top.lef: $(ECO)/abstract.inputs
+	$(foreach corner,SS TT FF,\
+	  LEVEL=kmb_top RESULTS_DIR=$(ECO) FLOW_DIR=flow CORNER=$(corner) ABSTRACT_STAGE=6_route \
+	  MACRO_LEFS="$(kmb_top_MACRO_LEFS)" MACRO_LIBS="$(kmb_top_MACRO_LIBS_$(corner))" \
+	  SDC_FUNC=$(call sdc_file,kmb_top_eco,func) \
+	  $(call run_layout,flow/abstract.tcl,$(ECO)/abstract_$(corner).log);)
+
+$(ECO)/kmb_top_SS.lib $(ECO)/kmb_top_TT.lib $(ECO)/kmb_top_FF.lib: $(ECO)/kmb_top.lef
