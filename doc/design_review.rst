@@ -40,7 +40,7 @@ R11    moderate  the kit's memory model ORs writes, so X survives   project mode
 R12    serious   a 42 um and an 84 um macro stacked are taller      slice sized from its 126 um macro columns       floorplan check in CI
                  than a 125 um slice
 R13    moderate  kernel-map pins across the north edge lie up to    all 529 pins above the north-east column        floorplan check in CI (pin sides);
-                 600 um from the output bank                                                                        the ECO's own count (not yet run)
+                 600 um from the output bank                                                                        the ECO's own count (run release1)
 R14    moderate  the stage budget assumed SLVT flip-flops           930 ps within a level, 850 ps across levels,    placed timing of both levels
                                                                     LVT flip-flops
 R15    serious   single-point bump feeds give 3.9% drop at the top  the top fed over the whole length of its M9     IR check of the whole sign-off runs:
@@ -71,21 +71,21 @@ finding open.
 id     severity  failing case                                       fix                                             covered by
 =====  ========  =================================================  ==============================================  =====================================
 R16    moderate  the chain bound of about 1,100 flip-flops cannot   bound withdrawn; every chain at most 1,750,     floorplan and scan check with the
-                 hold: a slice has four chains for its 6,964 scan   and the top's chains no longer than the         1,750 bound (not yet run); lengths
-                 flip-flops, 1,741 a chain                          slice's (eight core chains of at most 1,555)    from the scan shift run scan1
+                 hold: a slice has four chains for its 6,964 scan   and the top's chains no longer than the         1,750 bound, passed in run release1;
+                 flip-flops, 1,741 a chain                          slice's (eight core chains of at most 1,555)    lengths from its scan shift run
 R17    serious   a core reset pulse that one edge samples resets    any sampled pulse held for at least four        the one-edge reset runs of the bench,
                  the top at that edge and the slices at the next,   cycles, every register of the domain in reset   in insert, walk, clear and a register
-                 so a slice registers an entry of the aborted       together for at least one cycle, nothing        access (not yet passed)
+                 so a slice registers an entry of the aborted       together for at least one cycle, nothing        access, passed in run release1
                  layer and the top sends it in the next layer       launched before the reset taken after it; the
                                                                     same for ``reg_rst_n``
 E1     serious   the ECO's incremental route moves clock wires      clock wiring held through the ECO's route and   the ECO's own count; flat timing of
-                 near the kernel-map nets in the north-east         compared wire by wire; hold buffers on          the revision (neither run yet)
+                 near the kernel-map nets in the north-east         compared wire by wire; hold buffers on          the revision, passed in run release1
                  column, where flat timing leaves 0.7 ps of hold    disturbed data nets allowed and counted in the
                  at FF, and a comparison of clock cells, places     15%
                  and sinks alone still passes
 E2     moderate  the reset fix of R17 needs top flip-flops, which   the fix goes into the base during closure, and  the one-edge reset runs of the bench
                  the ECO may not add, and the ECO must equal the    the ECO starts from the closed base             on the netlists of both revisions
-                 frozen RTL                                                                                         (not yet passed)
+                 frozen RTL                                                                                         (gate-level runs of run release1)
 E3     moderate  the accelerator's receiver samples ``core_rst_n``  the integration notes require ``core_rst_n``    interface specification and
                  through its own synchronizer; a 0.4 ns pulse that  low for at least three core clock periods;      integration notes (Resets)
                  the block samples and the receiver misses returns  inside the block any sampled pulse still
@@ -93,6 +93,6 @@ E3     moderate  the accelerator's receiver samples ``core_rst_n``  the integrat
                  entries, which can overflow it by 2k
 E4     moderate  a core reset stretched to four cycles lasts 4.7    the core-not-ready status seen by the register  a one-edge core reset during a
                  ns, shorter than one register clock period, so     side lasts until the clear after every core     register access, among the one-edge
-                 the register side can miss it and acknowledge an   reset is complete, about 300 ns                 reset runs of the bench (not yet
-                 access that the reset undid                                                                        passed)
+                 the register side can miss it and acknowledge an   reset is complete, about 300 ns                 reset runs of the bench, passed in
+                 access that the reset undid                                                                        run release1
 =====  ========  =================================================  ==============================================  =====================================

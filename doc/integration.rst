@@ -12,17 +12,18 @@ registers are specified in the Ossa-KMB interface.
 
 The block comes in two revisions, which differ at their ports only in the
 place of the kernel-map pins and in the budgets of the voxel and kernel-map
-interfaces. The base is routed and streamed to GDS but not signed off (Open
-items). The ECO revision is made from the base's routed database with the
-clock tree and the slices frozen (Ossa-KMB specification, ECO revision), and
-none of its figures is measured yet.
+interfaces. The ECO revision is made from the base's routed database with
+the clock tree and the slices frozen (Ossa-KMB specification, ECO revision).
+The figures of both revisions come from one whole sign-off run of every
+level, run release1 of the run table; its verdicts are in the Release
+record.
 
 ========  ======================  ============================  ============================
 revision  kernel-map pins         voxel and kernel-map budgets  figures
 ========  ======================  ============================  ============================
 base      north edge, M5 and M7   470 ps and 470 ps             from the routed database,
                                                                 runs of the run table
-ECO       east edge, M4 and M6    588 ps and 647 ps             not yet measured
+ECO       east edge, M4 and M6    588 ps and 647 ps             run release1
 ========  ======================  ============================  ============================
 
 Pins
@@ -56,7 +57,8 @@ The 529 ``km_*`` pins move to the upper part of the east edge, on M4 and M6,
 between the link's output bank at the north-east corner and the PLL
 keep-out, at least 20 um clear of the keep-out (above y = 80 um). They keep
 the order that they have on the north edge. Every other pin stays where it
-is in the base. The places are not yet measured.
+is in the base. In run release1 they lie from y = 316.2 to 352.9 um, below
+the top of the output bank at 352.9 um.
 
 Clocks
 ======
@@ -78,9 +80,9 @@ The arrival is that of each clock at the block's registers, counted from its
 pin, as the base's sign-off run top-so1 reports it. Timing uses 35 ps of setup
 and 8 ps of hold uncertainty on both clocks and a 5% derate for on-chip
 variation. The specification limits the spread of ``core_clk`` across the
-hierarchy to 100 ps, and flat timing of the base measured 51.6 ps at SS (run
-flat1). The ECO revision changes no clock net, and its arrival and spread are
-not yet measured.
+hierarchy to 100 ps. Flat timing of run release1 measured 65.6 ps at SS,
+43.3 ps at TT and 36.3 ps at FF on the base, and 65.6, 43.9 and 36.9 ps on the
+ECO revision, which changes no clock net.
 
 Port budgets
 ============
@@ -107,8 +109,10 @@ in ``shift``. ``core_rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches
 only the first stage of its own synchronizer, within one core clock period,
 and has no hold check.
 
-The base meets these budgets in its sign-off run (top-so1). The ECO
-revision's timing against its budgets is not yet measured.
+Both revisions meet these budgets in run release1. The sign-off command
+holds the base's; the revision's 588 and 647 ps are held by its own count
+(``make eco-check``), because the specification's 470 ps entries bind those
+ports first in the sign-off configuration.
 
 Resets
 ======
@@ -192,14 +196,14 @@ Power).
 =================================  ================  =================
 figure, typical corner             base              ECO
 =================================  ================  =================
-power on the workload run          384.3 mW          not yet measured
-static IR drop at the top          1.59% VDD,        not yet measured
-                                   1.48% VSS
-static IR drop in a slice          0.187% VDD,       the base's
-                                   0.189% VSS
+power on the workload run          384.7 mW          384.8 mW
+static IR drop at the top          1.59% VDD,        1.59% VDD,
+                                   1.48% VSS         1.48% VSS
+static IR drop in a slice          0.19% VDD and     the base's
+                                   VSS
 =================================  ================  =================
 
-The top's figures come from run top-so1 and the slice's from run slice-so1.
+Every figure comes from run release1.
 The slices are frozen, so their own figure carries over to the ECO revision.
 No run has fed the block at discrete points at a bump pitch.
 
@@ -223,56 +227,57 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views from the routed databases into
-``build/handoff``, one folder a revision, named after it, with a checksum
-list. Each folder holds the views of ``kmb_top`` and of ``kmb_slice``, whose
-netlist the top's instantiates, named after their level (``LEVEL`` below).
+``build/handoff/base`` and ``build/handoff/eco``. Each folder holds the views
+of ``kmb_top`` and of ``kmb_slice``, whose netlist the top's instantiates,
+named after their level (``LEVEL`` below), and a manifest that lists every
+file with its size, its SHA-256 checksum and the commit it was built from.
 
 ===========  ==============================================  ==========================================
 view         files                                           content
 ===========  ==============================================  ==========================================
+database     ``LEVEL.odb``, ``LEVEL.def``                    the routed database, and its DEF
 layout       ``LEVEL.gds``                                   the top's with the slices merged in
 abstract     ``LEVEL.lef``                                   pins, obstructions and supply pins
-timing       ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,             timing model, one a corner
-             ``LEVEL_FF.lib``
-netlist      ``LEVEL.v``                                     routed netlist
-parasitics   ``LEVEL.spef``                                  extracted from the routed database
-constraints  ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``,        one a mode, and the top's clock crossings
-             ``kmb_top.crossings.sdc``                       in a file of their own
+timing       ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,             timing model, each corner written in a
+             ``LEVEL_FF.lib``                                session of its own, from constraints
+                                                             without a driving cell
+netlist      ``LEVEL.v``, ``LEVEL.physical.v``               routed netlist without and with the fill
+                                                             and tap cells
+parasitics   ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,           extracted from the routed database; the
+             ``LEVEL_FF.spef``                               kit's rules have one corner, so the three
+                                                             files hold the same extraction
+constraints  ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``,        one a mode (the revision's are named
+             ``kmb_top.crossings.sdc``                       ``kmb_top_eco``), and the top's clock
+                                                             crossings in a file of their own
 ===========  ==============================================  ==========================================
 
+The revision's functional constraints source the crossings file, which only
+the base's folder holds; take it from there.
+
 The slices are frozen, so the ECO revision's slice views are those of the
-base, byte for byte. The ECO revision's views are not yet built.
+base, byte for byte, as the manifests of run release1 show.
 
 Open items
 ==========
 
-The block is not signed off. ``kmb_slice`` passes every check of its
-whole sign-off run (run slice-so1). The items below are open.
+``kmb_slice`` gives SIGNOFF PASS in run release1; the verdicts of both tops
+are in the Release record. The items below are open.
 
 ==============================================  ==========================================================
 item                                            state
 ==============================================  ==========================================================
-routing at the top                              4,800 end-of-line faults on M5 where the top's wires end on
-                                                slice pins beside the slice's own wire (run top-so1); every
-                                                other check of that run passes
-one-edge resets                                 the fix that lets any sampled reset pulse reset its whole
-                                                domain has not yet passed the one-edge reset runs of the
-                                                bench; until it has, each reset must be held low for at
-                                                least three edges of its own clock
-scan chain bound                                the chains are within the specification's bound of 1,750,
-                                                and the floorplan and scan check of that bound is not
-                                                yet run
-ECO revision                                    timing, equivalence, the own count, flat timing, scan
-                                                shift, IR drop and sign-off are not yet measured
-request server's credit counter                 a mutant that no bench run catches
-hold margin                                     1.2 ps at FF inside the slice (run slice-so1) and 0.4 ps at
-                                                SS in flat timing of the base (run flat1)
+request server's credit counter                 a mutant that no bench run catches; its only effect needs
+                                                two requesters at once, and no scene that reaches it was
+                                                found
+revision budgets                                the sign-off command holds the revision's port delays only
+                                                to 470 ps; the own count holds them to 647 and 588 ps
+hold margin                                     1.2 ps at FF inside the slice, on a port path, and 7.7 ps
+                                                in flat timing
 crosstalk                                       not timed, because the parasitics carry no coupling
 bump feed                                       no run has fed the top at discrete points at a bump pitch
+four-state simulation                           run on the RTL only, not on either netlist
 hand-off constraints                            the mode files read a script of the sign-off installation
                                                 to count port delays from the mean clock arrival, and the
                                                 crossings file by its repository path, so they are not
-                                                yet self-contained
-scan test                                       only shifting is simulated, with no capture cycle and no
-                                                test pattern
+                                                self-contained
 ==============================================  ==========================================================
