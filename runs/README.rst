@@ -28,11 +28,21 @@ flat1       0481205    both         flat timing   +50.7      0           +0.4  -
 scan1       0481205    both         scan shift    --         --          --    --        --      --                   Scan shift simulation
 fourstate   2176fe3    kmb_top      four-state    --         --          --    --        --      --                   --
 freeze      383d854    both         coverage      --         --          --    --        --      --                   RTL freeze
+top-pre     2133608    kmb_top      sign-off      +60.9      0           +8.2  --        35      734.4 x 364.5 um     Closure
+so-cuts     69d9370    kmb_top      drc, routing  --         --          --    --        0       734.4 x 364.5 um     Closure
+release1    186908c    kmb_slice    sign-off      +38.0      0           +1.2  --        0       155.5 x 137.2 um     Release 1.0
+release1    186908c    kmb_top      sign-off      +60.9      0           +8.0  --        0       734.4 x 364.5 um     Release 1.0
+release1    186908c    kmb_top_eco  sign-off      +40.6      0           +8.0  --        0       734.4 x 364.5 um     ECO revision
+release1    186908c    both         flat timing   +50.4      0           +7.7  --        --      --                   Release 1.0
+release1    186908c    eco          flat timing   +50.4      0           +7.7  --        --      --                   ECO revision
 ==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
 
 The records are the Lane trial, First placement, First bench and mutant
-runs, First full pass, Flat timing across the slices, Scan shift simulation
-and RTL freeze, each in this folder under its title. ``signoff.csv`` holds
+runs, First full pass, Flat timing across the slices, Scan shift simulation,
+RTL freeze, Closure, ECO revision and Release 1.0, each in this folder under
+its title. Run top-pre left out the checks that needed the bench, which was
+being changed; its 35 DRC faults are the V4 spacing faults of the Closure
+record, and its IR and power figures lacked the slices' own power. ``signoff.csv`` holds
 the figures that the sign-off command recorded on each level's last whole
 run. The four-state reset simulation (``make four-state``) has no record of
 its own: it printed FOUR-STATE PASS, with no control output unknown after
