@@ -344,8 +344,8 @@ ci-checks: slice-place
 # part runs, and any failure fails the target at the end. Logs go to build/signoff-logs.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
-OWN_CHECKS := floorplan-checks slvt-check four-state scan-shift flat-timing
-ECO_CHECKS := eco-check eco-floorplan-check eco-flat-timing eco-scan-shift
+OWN_CHECKS := floorplan-checks slvt-check four-state four-state-base scan-shift flat-timing top-routed-equiv slice-routed-equiv
+ECO_CHECKS := eco-check eco-floorplan-check eco-flat-timing eco-scan-shift eco-equiv four-state-eco
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -392,6 +392,47 @@ four-state:
 	printf '%s\n' tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/kmb_reset_tb.sv >> build/four_state/files.f
 	$(call run_four_state,build/four_state/files.f,kmb_reset_tb,build/four_state/sim.log)
 	grep -x 'FOUR-STATE PASS' build/four_state/sim.log
+
+# the same bench on the routed netlists of each revision, read as they are, from unknown flip-flops and memories
+FOUR_STATE_OUT ?= build/four_state
+FOUR_STATE_THREADS ?= 3
+four_state_base_NETLISTS = $(TOP)/6_route.v $(SLICE)/6_route.v
+four_state_eco_NETLISTS = $(ECO)/6_route.v $(SLICE)/6_route.v
+
+# The kit models only its R cells, so the L and SL cells run on renamed copies of those models.
+four_state_flavors = $(foreach flavor,L SL,$(addprefix $(1)/cells/$(flavor)_,$(notdir $(CELL_MODELS))))
+
+.PHONY: four-state-base four-state-eco
+four-state-base four-state-eco: four-state-%: FORCE
+	rm -rf $(FOUR_STATE_OUT)/$* && mkdir -p $(FOUR_STATE_OUT)/$*/cells
+	$(foreach flavor,L SL,$(foreach model,$(CELL_MODELS),\
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(flavor)/g' $(model) > $(FOUR_STATE_OUT)/$*/cells/$(flavor)_$(notdir $(model));))
+	printf '%s\n' $(four_state_$*_NETLISTS) $(SRAM_MODELS) tb/kmb_reset_tb.sv > $(FOUR_STATE_OUT)/$*/files.f
+	$(call run_four_state_netlist,$(FOUR_STATE_OUT)/$*/files.f,$(CELL_MODELS) $(call four_state_flavors,$(FOUR_STATE_OUT)/$*),\
+	  kmb_reset_tb,$(FOUR_STATE_THREADS),$(FOUR_STATE_OUT)/$*/sim.log)
+	grep -x 'FOUR-STATE PASS' $(FOUR_STATE_OUT)/$*/sim.log
+
+# equivalence of the routed netlists with the RTL, slices boxed at the top
+# The revision has no synthesis of its own, so the base's synthesis stages guide its proof.
+EQUIV_OUT ?= build/equiv
+EQUIV_THREADS ?= 3
+kmb_slice_ROUTED_NETLIST ?= $(SLICE)/6_route.v
+kmb_top_ROUTED_NETLIST ?= $(TOP)/6_route.v
+kmb_top_eco_ROUTED_NETLIST ?= $(ECO)/6_route.v
+equiv_level = $(if $(filter kmb_top_eco,$(1)),kmb_top,$(1))
+
+.PHONY: slice-routed-equiv top-routed-equiv eco-equiv
+slice-routed-equiv: routed-equiv-kmb_slice
+top-routed-equiv: routed-equiv-kmb_top
+eco-equiv: routed-equiv-kmb_top_eco
+
+routed-equiv-%: FORCE
+	@mkdir -p $(EQUIV_OUT)
+	TOP=$(call equiv_level,$*) SOURCES="$($(call equiv_level,$*)_SOURCES)" BLACKBOXES="$($(call equiv_level,$*)_BLACKBOXES)" \
+	LIBS="$(LIB_SS) $($*_MACRO_LIBS_SS)" CLOCKS="$($(call equiv_level,$*)_CLOCKS)" \
+	CONSTANTS="$($(call equiv_level,$*)_CONSTANTS)" THREADS=$(EQUIV_THREADS) \
+	$(call run_equivalence,$(EQUIV_OUT)/$*,$($*_ROUTED_NETLIST),$(BUILD)/$(call equiv_level,$*)/1_synth/stages,$(EQUIV_OUT)/$*.log)
+	tail -n 1 $(EQUIV_OUT)/$*.log
 
 # flat timing across the hierarchy on both levels' routed netlists and parasitics,
 # one session a corner, since the views and the arrivals of several corners mix
