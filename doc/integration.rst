@@ -164,17 +164,18 @@ clocks run at 10 ns. Chain ``j`` of slice ``i`` is on ``scan_in[4i + j]`` and
 scan ports                 level     clock         flip-flops  output
 =========================  ========  ============  ==========  ============
 0 to 31                    slices    ``core_clk``  1,741       inverted
-32 and 36                  top       ``core_clk``  1,554       not inverted
-33 to 35 and 37 to 39      top       ``core_clk``  1,555       inverted
-40                         top       ``reg_clk``   122         not inverted
+32, 34, 36 and 38          top       ``core_clk``  1,554       not inverted
+33, 35, 37 and 39          top       ``core_clk``  1,555       inverted
+40                         top       ``reg_clk``   124         not inverted
 =========================  ========  ============  ==========  ============
 
 A bit sent on ``scan_in`` leaves ``scan_out`` after as many ``shift`` cycles
 as the chain has flip-flops, inverted where the table says. A load of the
 longest chain takes 1,741 cycles, 17.4 us at 10 ns. The lengths and
-inversions are those of the base's routed netlists, shifted in the Scan shift
-simulation record. The ECO revision adds no flip-flop, and its chains are not
-yet measured.
+inversions are those that the scan shift simulation measured on the routed
+netlists of run release1. The ECO revision adds no flip-flop and keeps the
+base's chains, and the same run shifted all 41 chains of its netlist with the
+same lengths and inversions.
 
 Every flip-flop is on a chain except the first stage of each synchronizer.
 ``scan_mode`` is not read inside the block, because every register resets

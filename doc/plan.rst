@@ -379,7 +379,7 @@ A slice has four chains. It holds 6,964 scan flip-flops, so each of its
 chains is about 1,750 long, and the slice's chains are the longest in the
 block. The top's own flip-flops are cut into chains no longer than the
 slice's: its 12,438 ``core_clk`` flip-flops take eight chains, the fewest
-that stay within that length, and its 122 ``reg_clk`` flip-flops form one.
+that stay within that length, and its 124 ``reg_clk`` flip-flops on chains form one.
 The top's scan ports carry every chain, the slices' included, so the top has
 41 chains.
 
@@ -388,7 +388,7 @@ chains             count  clock         flip-flops a chain  top scan ports
 =================  =====  ============  ==================  ===============
 each slice         4      ``core_clk``  1,741               0 to 31
 top, core          8      ``core_clk``  1,554 or 1,555      32 to 39
-top, register      1      ``reg_clk``   122                 40
+top, register      1      ``reg_clk``   124                 40
 =================  =====  ============  ==================  ===============
 
 Chain ``j`` of slice ``i`` is on ``scan_in[4i + j]`` and ``scan_out[4i + j]``.
