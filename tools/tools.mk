@@ -19,10 +19,6 @@ run_equivalence = tools/equiv.sh $(1) $(2) $(3) > $(4) 2>&1 || { tail -n 30 $(4)
 KIT_SEQ_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 run_four_state = poppy sim -f $(1) -v $(KIT_SEQ_MODELS) --top $(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
 
-# $(1) file list, $(2) cell model libraries, $(3) top, $(4) threads, $(5) log file; a run is cut off after half an hour
-run_four_state_netlist = timeout 1800 poppy sim -f $(1) $(addprefix -v ,$(2)) --top $(3) --threads $(4) \
-  -nospecify --timescale 1ns/1ps > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
-
 # $(1) file list, $(2) cell model libraries, $(3) top, $(4) seed, $(5) threads, $(6) log file.
 # The exit status is written beside the log instead of ending the recipe, so that the check
 # still lists every chain of a failed run. A run is cut off after half an hour.
