@@ -10,6 +10,7 @@ THREADS ?= 8
 LANES ?=
 
 include tools/tools.mk
+include tools/checks.mk
 include model/murphi/model.mk
 
 all: top
@@ -498,7 +499,7 @@ kmb_top_eco_MACRO_GDS = $(kmb_top_MACRO_GDS)
 
 $(ECO)/eco.inputs: $(TOP)/6_route.odb FORCE
 	$(call stamp,$(TOP)/6_route.def $(TOP)/6_route.spef eco/eco.py $(call sdc_files,kmb_top_eco) $(SDC_DIR)/kmb_top.crossings.sdc \
-	  flow/setup.tcl flow/checks.tcl flow/report.tcl flow/kmb_top.cfg.tcl flow/kmb_top_eco.cfg.tcl tools/tools.mk \
+	  flow/setup.tcl flow/checks.tcl flow/report.tcl flow/kmb_top.cfg.tcl flow/kmb_top_eco.cfg.tcl tools/tools.mk tools/checks.mk \
 	  $(kmb_top_MACRO_LEFS) $(kmb_top_MACRO_LIBS_SS) $(kmb_top_MACRO_LIBS_FF),\
 	  $(PNR_VERSION) $(shell openroad -version 2>/dev/null) $(PLATFORM_SUM) $(ECO_THREADS) $(DONT_USE))
 
