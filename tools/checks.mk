@@ -7,3 +7,6 @@ run_four_state_netlist = timeout 1800 poppy sim -f $(1) $(addprefix -v ,$(2)) --
 
 # the layout tool's warning of metal inside a clock net's non-default spacing, on which the ECO stage fails
 eco_clock_spacing_warning = DRT-9801
+
+# the layout tool's notice on linking without LEF, which the timing-only sessions expect
+export TIMING_LINK_NOTICE := *LPN-0068*No LEF has been read*
