@@ -247,6 +247,35 @@ $(BUILD)/%/handoff.v: $(BUILD)/%/handoff.inputs
 	MACRO_LIBS="$($*_MACRO_LIBS_SS)" PHYSICAL_NETLIST=$(@D)/handoff.phys.v LOGICAL_NETLIST=$@ \
 	$(call run_layout,flow/netlist.tcl,$(@D)/handoff.log)
 
+# The mode constraints are written by the timer after the project's are applied to the routed
+# design and its parasitics at every corner, so that each port delay names its reference pin and
+# nothing is sourced. Stems are the constraints' names and modes (kmb_top_eco.func).
+HANDOFF_SDC = $(HANDOFF)/sdc
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_THREADS ?= 2
+handoff_design = $(word 1,$(subst ., ,$(1)))
+handoff_mode = $(word 2,$(subst ., ,$(1)))
+handoff_settings = $(if $(filter kmb_top_eco,$(1)),kmb_top,$(1))
+
+$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_slice.$(mode).inputs): $(SLICE)/6_route.odb
+$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_top.$(mode).inputs): $(TOP)/6_route.odb
+$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_top_eco.$(mode).inputs): $(ECO)/6_route.odb
+
+$(HANDOFF_SDC)/%.inputs: FORCE
+	$(call stamp,$(addprefix $(BUILD)/$(call handoff_design,$*)/,6_route.odb 6_route.spef) $(sort $(wildcard $(SDC_DIR)/*.sdc)) \
+	  $(SDC_HELPERS)/sdc.tcl flow/setup.tcl flow/checks.tcl flow/handoff_sdc.tcl \
+	  flow/$(call handoff_settings,$(call handoff_design,$*)).cfg.tcl tools/tools.mk \
+	  $(foreach corner,$(HANDOFF_CORNERS),$($(call handoff_design,$*)_MACRO_LIBS_$(corner))),\
+	  $(PNR_VERSION) $(PLATFORM_SUM) $(HANDOFF_CORNERS))
+
+$(HANDOFF_SDC)/%.sdc: $(HANDOFF_SDC)/%.inputs
+	LEVEL=$(call handoff_settings,$(call handoff_design,$*)) RESULTS_DIR=$(BUILD)/$(call handoff_design,$*) FLOW_DIR=flow \
+	CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),MACRO_LIBS_$(corner)="$($(call handoff_design,$*)_MACRO_LIBS_$(corner))") \
+	MODE=$(call handoff_mode,$*) SDC=$(call sdc_file,$(call handoff_design,$*),$(call handoff_mode,$*)) HANDOFF_SDC=$@ \
+	$(call run_timing,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$*.log,$(HANDOFF_THREADS))
+
+handoff_sdc_files = $(foreach design,$(1),$(foreach mode,func shift,$(HANDOFF_SDC)/$(design).$(mode).sdc))
+
 # $(1) revision, $(2) level, $(3) its build folder, $(4) the name of its constraints
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)/$(2)
@@ -258,7 +287,8 @@ define handoff_level
 	$(foreach corner,SS TT FF,cp $(3)/6_route.spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef
 	cp $(3)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib
 	)cp $(3)/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
-	cp $(call sdc_files,$(4)) $(HANDOFF)/$(1)/$(2)/
+	cp $(HANDOFF_SDC)/$(4).func.sdc $(HANDOFF)/$(1)/$(2)/$(2).func.sdc
+	cp $(HANDOFF_SDC)/$(4).shift.sdc $(HANDOFF)/$(1)/$(2)/$(2).shift.sdc
 
 endef
 
@@ -267,20 +297,49 @@ handoff_manifest = cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST | sort 
   > ../$(1).files && { printf 'commit\t%s\nfile\tbytes\tsha256\n' '$(HANDOFF_COMMIT)'; cat ../$(1).files; } > MANIFEST && rm ../$(1).files
 
 handoff: handoff-base $(if $(wildcard eco/eco.py),handoff-eco)
+	$(MAKE) handoff-check
 
-handoff-base: top-layout $(TOP)/kmb_top.lef $(SLICE)/handoff.v $(TOP)/handoff.v
+handoff-base: top-layout $(TOP)/kmb_top.lef $(SLICE)/handoff.v $(TOP)/handoff.v $(call handoff_sdc_files,kmb_slice kmb_top)
 	rm -rf $(HANDOFF)/base
 	$(call handoff_level,base,kmb_slice,$(SLICE),kmb_slice)
 	$(call handoff_level,base,kmb_top,$(TOP),kmb_top)
 	$(call handoff_manifest,base)
 	cat $(HANDOFF)/base/MANIFEST
 
-handoff-eco: eco $(ECO)/kmb_top.lef $(SLICE)/handoff.v $(ECO)/handoff.v
+handoff-eco: eco $(ECO)/kmb_top.lef $(SLICE)/handoff.v $(ECO)/handoff.v $(call handoff_sdc_files,kmb_slice kmb_top_eco)
 	rm -rf $(HANDOFF)/eco
 	$(call handoff_level,eco,kmb_slice,$(SLICE),kmb_slice)
 	$(call handoff_level,eco,kmb_top,$(ECO),kmb_top_eco)
 	$(call handoff_manifest,eco)
 	cat $(HANDOFF)/eco/MANIFEST
+
+# Each revision's folder as the chip reads it: the kit's cells and the memories from the platform,
+# the folder's netlist, SPEF, SDC and, at the top, the slice's Liberty, one corner a session. The
+# functional mode's worst setup at SS and hold at FF must lie within the sign-off record's
+# tolerance (2% of the core period) of the recorded figures of each level.
+HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_REVISIONS ?= base $(if $(wildcard eco/eco.py),eco)
+HANDOFF_TOLERANCE := 23.5
+handoff_runs = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,kmb_slice kmb_top,\
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(revision).$(level).$(mode).$(corner)))))
+handoff_run_part = $(word $(2),$(subst ., ,$(1)))
+handoff_record_name = $(if $(filter eco.kmb_top,$(1).$(2)),kmb_top_eco,$(2))
+
+.PHONY: handoff-check
+handoff-check:
+	$(MAKE) -k $(foreach run,$(handoff_runs),$(HANDOFF_CHECK)/$(run).pass) || \
+	  { grep -H -x 'HANDOFF TIMING [A-Z]*' $(foreach run,$(handoff_runs),$(HANDOFF_CHECK)/$(run).log); exit 1; }
+	grep -H -x 'HANDOFF TIMING PASS' $(foreach run,$(handoff_runs),$(HANDOFF_CHECK)/$(run).log)
+
+$(HANDOFF_CHECK)/%.pass: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	FOLDER=$(HANDOFF)/$(call handoff_run_part,$*,1) LEVEL=$(call handoff_run_part,$*,2) \
+	MODE=$(call handoff_run_part,$*,3) CORNER=$(call handoff_run_part,$*,4) \
+	LIBS="$(LIB_$(call handoff_run_part,$*,4)) $(SRAM_LIB)" TOLERANCE=$(HANDOFF_TOLERANCE) RECORD=runs/signoff.csv \
+	RECORD_NAME=$(call handoff_record_name,$(call handoff_run_part,$*,1),$(call handoff_run_part,$*,2)) \
+	$(call run_timing,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$*.log,$(HANDOFF_THREADS))
+	grep -x 'HANDOFF TIMING PASS' $(HANDOFF_CHECK)/$*.log > $@
 
 # targets
 slice: slice-place slice-abstract

@@ -36,7 +36,7 @@ proc run_checked { label command } {
   set text [sta::redirect_string_end]
   puts -nonewline $text
   foreach line [split $text \n] {
-    if { [string match {*LPN-0068*No LEF has been read*} $line] } { continue }
+    if { [string match $::env(TIMING_LINK_NOTICE) $line] } { continue }
     if { [string match {*STA-0198*TAPCELL_ASAP7_75t_* is neither a module nor a library cell*} $line] } { continue }
     if { [regexp {^\[(WARNING|ERROR)} $line] } { fail "$label: $line" }
   }
