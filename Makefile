@@ -567,6 +567,7 @@ $(ECO)/6_route.odb: $(ECO)/eco.inputs
 	LEVEL=kmb_top RESULTS_DIR=$(ECO) FLOW_DIR=flow MACRO_LEFS="$(kmb_top_MACRO_LEFS)" CORNERS="SS FF" \
 	MACRO_LIBS_SS="$(kmb_top_MACRO_LIBS_SS)" MACRO_LIBS_FF="$(kmb_top_MACRO_LIBS_FF)" \
 	SDC_FUNC=$(call sdc_file,kmb_top_eco,func) DONT_USE="$(DONT_USE)" LAYOUT_COMMAND="$(call eco_layout,$(ECO_THREADS))" \
+	CLOCK_SPACING_WARNING='$(eco_clock_spacing_warning)' \
 	python3 eco/eco.py --base $(TOP)/6_route.def --base-spef $(TOP)/6_route.spef --threads $(ECO_THREADS) \
 	  > $(ECO)/eco.log 2>&1 || { tail -n 40 $(ECO)/eco.log; exit 1; }
 	grep '^eco: ' $(ECO)/eco.log

@@ -70,7 +70,7 @@ proc write_interface_paths { file } {
 """
 
 # Routing runs in the layout tool, which cannot read the editing session's database, so the
-# held DEF is passed. The clock nets in it are special nets that the router leaves alone.
+# held DEF is passed. The clock nets in it are special nets or obstructions, which the router leaves alone.
 ROUTE_TCL = r"""
 source $::env(FLOW_DIR)/setup.tcl
 read_physical
@@ -213,19 +213,33 @@ def clock_nets(session):
     return sorted(found)
 
 
-PATCH = re.compile(r"(?:ROUTED|NEW)\s+(\S+)(?:\s+TAPER|\s+TAPERRULE\s+\S+|\s+STYLE\s+\d+)*"
+PATCH = re.compile(r"(?:ROUTED|NEW)\s+(\S+)((?:\s+TAPER|\s+TAPERRULE\s+\S+|\s+STYLE\s+\d+)*)"
                    r"\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def patches(entry):
-    """(layer, box) of each patch that a net's wiring in a DEF holds."""
+    """(layer, box, tapered) of each patch that a net's wiring in a DEF holds."""
     if re.search(r"\b(MASK|VIRTUAL)\b", entry):
         raise RuntimeError(f"masks or virtual wires in {entry.split()[1]} are not handled")
-    found = [(layer, (int(x) + int(x1), int(y) + int(y1), int(x) + int(x2), int(y) + int(y2)))
-             for layer, x, y, x1, y1, x2, y2 in PATCH.findall(entry)]
+    found = [(layer, (int(x) + int(x1), int(y) + int(y1), int(x) + int(x2), int(y) + int(y2)), "TAPER" in flags)
+             for layer, flags, x, y, x1, y1, x2, y2 in PATCH.findall(entry)]
     if len(found) != len(re.findall(r"\bRECT\b", entry)):
         raise RuntimeError(f"a patch of {entry.split()[1]} does not follow a single point")
     return found
+
+
+def wire_shapes(wire):
+    """(tapered, shape, point) of each wire and via, in the path iterator's order. A tapered shape keeps the layer's
+    own width and spacing, not the net's rule."""
+    import odb
+
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    while iterator.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while iterator.getNextShape(shape):
+            yield path.rule is None, shape.shape, shape.point
 
 
 def hold_as_special(net, entry):
@@ -239,25 +253,72 @@ def hold_as_special(net, entry):
     swire = odb.dbSWire_create(net, "ROUTED")
     tech = net.getBlock().getTech()
     count = 0
-    for layer, box in patches(entry):
+    for layer, box, _ in patches(entry):
         odb.dbSBox_create(swire, tech.findLayer(layer), *box, "NONE")
         count += 1
-    iterator = odb.dbWirePathItr()
-    iterator.begin(wire)
-    path = odb.dbWirePath()
-    while iterator.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while iterator.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                odb.dbSBox_create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
-            else:
-                odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax(), "NONE")
-            count += 1
+    for _, item, point in wire_shapes(wire):
+        if item.isVia():
+            odb.dbSBox_create(swire, item.getTechVia() or item.getVia(), point.getX(), point.getY(), "NONE")
+        else:
+            odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax(), "NONE")
+        count += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     return count
+
+
+def hold_as_obstructions(net, entry):
+    """Replace a routed net by obstructions of its shapes and take the net out, so that the router neither moves its
+    wires nor routes it. Wires and vias under the net's rule keep the rule's spacing, which the router does not
+    apply to special wiring."""
+    import odb
+
+    block = net.getBlock()
+    tech = block.getTech()
+    rule = net.getNonDefaultRule()
+
+    def obstruct(layer, box, tapered):
+        obstruction = odb.dbObstruction_create(block, layer, *box)
+        layer_rule = rule.getLayerRule(layer) if rule is not None and not tapered and layer.getType() == "ROUTING" else None
+        if layer_rule is not None:
+            obstruction.setMinSpacing(layer_rule.getSpacing())
+
+    count = 0
+    for layer, box, tapered in patches(entry):
+        obstruct(tech.findLayer(layer), box, tapered)
+        count += 1
+    for tapered, item, point in wire_shapes(net.getWire()):
+        if item.isVia():
+            for cut in (item.getTechVia() or item.getVia()).getBoxes():
+                obstruct(cut.getTechLayer(), (point.getX() + cut.xMin(), point.getY() + cut.yMin(),
+                                              point.getX() + cut.xMax(), point.getY() + cut.yMax()), tapered)
+        else:
+            obstruct(item.getTechLayer(), (item.xMin(), item.yMin(), item.xMax(), item.yMax()), tapered)
+        count += 1
+    odb.dbNet_destroy(net)
+    return count
+
+
+def near_reroute(block, clocks, reroute, reach):
+    """The clock nets whose wiring comes within reach (DBU) of the pins of a net to route."""
+    boxes = []
+    for name in reroute:
+        net = block.findNet(name)
+        pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        if pins:
+            boxes.append((min(pin.xMin() for pin in pins) - reach, min(pin.yMin() for pin in pins) - reach,
+                          max(pin.xMax() for pin in pins) + reach, max(pin.yMax() for pin in pins) + reach))
+    near = []
+    for name in clocks:
+        wire = block.findNet(name).getWire()
+        if wire is None:
+            continue
+        corners = [(item.xMin(), item.yMin(), item.xMax(), item.yMax()) for _, item, _ in wire_shapes(wire)]
+        low_x, low_y = min(box[0] for box in corners), min(box[1] for box in corners)
+        high_x, high_y = max(box[2] for box in corners), max(box[3] for box in corners)
+        if any(low_x <= box[2] and box[0] <= high_x and low_y <= box[3] and box[1] <= high_y for box in boxes):
+            near.append(name)
+    return near
 
 
 # pins
@@ -492,10 +553,16 @@ def edit(arguments):
             odb.dbWire_destroy(net.getWire())
     session.run(f"write_def {results() / 'eco_edit.def'}")
 
+    # Clock nets near the new wiring go to the router as obstructions at their rule's spacing. The others stay
+    # special wiring, because the router redoes the pin access of signal wires beside an obstruction and would
+    # move many nets far from the edit.
     _, entries, _, _ = net_entries((results() / "eco_edit.def").read_text())
-    shapes = sum(hold_as_special(block.findNet(name), entries[name]) for name in clocks)
+    near = near_reroute(block, clocks, reroute, session.dbu(session.setting("eco_clock_reach")))
+    obstructions = sum(hold_as_obstructions(block.findNet(name), entries[name]) for name in near)
+    shapes = sum(hold_as_special(block.findNet(name), entries[name]) for name in clocks if name not in near)
     session.run(f"write_def {results() / 'eco_held.def'}")
-    note(f"{len(clocks)} clock nets written as special wiring ({shapes} shapes) for the router")
+    note(f"{len(near)} clock nets near the nets to route held as obstructions ({obstructions} shapes), "
+         f"{len(clocks) - len(near)} as special wiring ({shapes} shapes)")
 
     record["clock_nets"] = clocks
     record["pins"] = record.get("pins") or placed
@@ -586,6 +653,11 @@ def main():
         note("edit done")
         return 0
 
+    spacing_warning = os.environ.get("CLOCK_SPACING_WARNING")
+    if not spacing_warning:
+        raise RuntimeError("CLOCK_SPACING_WARNING is not set, so clock spacing cannot be checked")
+    spacing_warning = re.compile(spacing_warning)
+
     results().mkdir(parents=True, exist_ok=True)
     source, source_spef = arguments.base, arguments.base_spef
     for number in range(1, arguments.rounds + 1):
@@ -599,7 +671,7 @@ def main():
         record = json.loads((results() / "eco.json").read_text())
         this = record["rounds"][-1]
 
-        layout_session(f"route{number}", ROUTE_TCL)
+        crowded = [line for line in layout_session(f"route{number}", ROUTE_TCL) if spacing_warning.search(line)]
         this["router_violations"] = drc_count(results() / "eco_route.drc.rpt")
         note(f"router: {this['router_violations']} violations")
 
@@ -612,6 +684,10 @@ def main():
         lines = layout_session(f"finish{number}", FINISH_TCL)
         this["violations"] = drc_count(results() / "6_route.drc.rpt")
         note(f"{this['violations']} violations in the revision's layout")
+        crowded += [line for line in lines if spacing_warning.search(line)]
+        this["clock_spacing"] = crowded
+        for line in crowded or ["none"]:
+            note(f"metal inside a clock net's spacing rule: {line}")
         this["routed"] = {match.group(1): [float(match.group(2)), float(match.group(3))]
                           for match in map(ROUTED.match, lines) if match}
         (results() / "eco.json").write_text(json.dumps(record, indent=1))
@@ -619,6 +695,8 @@ def main():
             raise RuntimeError("the finishing session reported no slack")
         if this["violations"]:
             raise RuntimeError(f"the revision has {this['violations']} routing violations, see {results() / '6_route.drc.rpt'}")
+        if crowded:
+            raise RuntimeError(f"metal lies inside a clock net's spacing rule: {crowded[0]}")
         if min(min(figures) for figures in this["routed"].values()) >= 0:
             note(f"{len(set(record['added']))} cells added and {len(record['resized'])} resized in {number} round(s)")
             return 0

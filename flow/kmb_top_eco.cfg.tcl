@@ -9,3 +9,8 @@ set eco_interfaces {km_* vox_*}
 # on the same parasitics, so repair in OpenROAD aims above that.
 set eco_setup_margin 30
 
+# routing
+# Clock nets whose wiring comes this close (um) to the pins of a net to route are held as obstructions
+# at their non-default rule's spacing. The finishing check fails the stage if a new wire still lands
+# inside that spacing.
+set eco_clock_reach 5.0
