@@ -11,6 +11,7 @@ LANES ?=
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/unit.mk
 include model/murphi/model.mk
 
 all: top
@@ -493,6 +494,75 @@ routed-equiv-%: FORCE
 	CONSTANTS="$($(call equiv_level,$*)_CONSTANTS)" THREADS=$(EQUIV_THREADS) \
 	$(call run_equivalence,$(EQUIV_OUT)/$*,$($*_ROUTED_NETLIST),$(BUILD)/$(call equiv_level,$*)/1_synth/stages,$(EQUIV_OUT)/$*.log)
 	tail -n 1 $(EQUIV_OUT)/$*.log
+
+# Unit bench of the crossbars, request servers and miss units on free legal patterns, and the
+# survivors of the sign-off mutant runs that lie in those units, each run on a changed copy
+
+UNIT := build/unit
+UNIT_SEED ?= 1
+UNIT_PATTERNS ?= 300000
+UNIT_THREADS ?= 2
+UNIT_START ?=
+UNIT_RTL := rtl/common/kmb_pkg.sv rtl/common/kmb_clock_gate.sv rtl/slice/kmb_insert_hash.sv \
+  rtl/slice/kmb_request_server.sv rtl/slice/kmb_walk_miss.sv rtl/top/kmb_crossbar.sv
+UNIT_BENCH := tb/unit/kmb_unit_pkg.sv $(filter-out tb/unit/kmb_unit_pkg.sv,$(sort $(wildcard tb/unit/*.sv)))
+UNIT_ARGS = +seed=$(UNIT_SEED) +patterns=$(UNIT_PATTERNS) $(if $(UNIT_START),+start=$(UNIT_START))
+UNIT_MUTANTS := tb/unit/mutants.txt
+
+.PHONY: unit-bench unit-mutants unit-verilator
+ci: unit-mutants
+
+unit-bench:
+	@mkdir -p $(UNIT)
+	printf '%s\n' $(UNIT_RTL) $(UNIT_BENCH) > $(UNIT)/files.f
+	$(call run_unit_bench,$(UNIT)/files.f,kmb_unit_tb,$(UNIT_THREADS),$(UNIT_ARGS),$(UNIT)/sim.log)
+	grep '^UNIT ' $(UNIT)/sim.log
+	test "$$(cat $(UNIT)/sim.log.status)" = 0
+	tail -n 1 $(UNIT)/sim.log | grep -qx 'UNIT PASS'
+
+# A mutant of every slice takes the place of the unit's file in the list. A mutant of one slice
+# is a renamed copy beside the unit, which the bench puts in that slice alone. A run that ends
+# neither in UNIT PASS nor in UNIT FAIL fails the target, and so does a verdict other than the
+# expected one.
+unit-mutants: unit-bench
+	@rm -rf $(UNIT)/mutants
+	status=0; \
+	while read -r level number slice expect file expression; do \
+	  run=$(UNIT)/mutants/$$level.$$number; \
+	  copy=$$run/$$(basename $$file); \
+	  mkdir -p $$run; \
+	  sed -e "$$expression" $$file > $$copy; \
+	  if cmp -s $$file $$copy; then echo "mutant $$level $$number: the expression changes nothing in $$file"; status=1; continue; fi; \
+	  if [ "$$slice" = all ]; then \
+	    sed "s|^$$file\$$|$$copy|" $(UNIT)/files.f > $$run/files.f; \
+	  else \
+	    sed -i -E 's/^module ([a-z_]+)/module \1_mutant/' $$copy; \
+	    { cat $(UNIT)/files.f; echo $$copy; echo +define+MUTANT_SLICE=$$slice; } > $$run/files.f; \
+	  fi; \
+	  $(call run_unit_bench,$$run/files.f,kmb_unit_tb,$(UNIT_THREADS),$(UNIT_ARGS),$$run/sim.log); \
+	  if grep -q '^UNIT FAIL' $$run/sim.log; then \
+	    verdict=caught; detail=$$(grep -m 1 '^UNIT FAIL' $$run/sim.log | sed 's/^UNIT FAIL //'); \
+	  elif [ "$$(cat $$run/sim.log.status)" = 0 ] && tail -n 1 $$run/sim.log | grep -qx 'UNIT PASS'; then \
+	    verdict=survived; detail="$(UNIT_PATTERNS) patterns"; \
+	  else \
+	    echo "mutant $$level $$number: the run neither passed nor failed a check"; tail -n 5 $$run/sim.log; status=1; continue; \
+	  fi; \
+	  where=$$([ "$$slice" = all ] && echo "every slice" || echo "slice $$slice"); \
+	  echo "mutant $$level $$number ($$file, $$where): $$verdict $$detail"; \
+	  if [ $$verdict != $$expect ]; then echo "mutant $$level $$number: expected $$expect"; status=1; fi; \
+	done < <(grep -v -e '^#' -e '^$$' $(UNIT_MUTANTS)); \
+	exit $$status
+
+# the same bench built by Verilator, in which the sign-off command runs the block bench
+unit-verilator:
+	@mkdir -p $(UNIT)/verilator
+	printf '%s\n' $(UNIT_RTL) $(UNIT_BENCH) > $(UNIT)/verilator/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(UNIT_THREADS) --top-module kmb_unit_tb \
+	  --Mdir $(UNIT)/verilator -o unit_tb -f $(UNIT)/verilator/files.f -v $(KIT_SEQ_MODELS) \
+	  > $(UNIT)/verilator/build.log 2>&1 || { tail -n 20 $(UNIT)/verilator/build.log; exit 1; }
+	$(UNIT)/verilator/unit_tb $(UNIT_ARGS) > $(UNIT)/verilator/sim.log 2>&1 || { tail -n 5 $(UNIT)/verilator/sim.log; exit 1; }
+	grep '^UNIT ' $(UNIT)/verilator/sim.log
+	grep -qx 'UNIT PASS' $(UNIT)/verilator/sim.log
 
 # flat timing across the hierarchy on both levels' routed netlists and parasitics,
 # one session a corner, since the views and the arrivals of several corners mix
