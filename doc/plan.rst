@@ -668,7 +668,9 @@ the ECO could not add.
 The router moves clock wires near the nets that it reroutes unless they are
 held. The reroute passes the link's registers in the north-east column, where
 hold at FF had 0.7 ps of margin in flat timing, so every clock net's wiring
-is held through the ECO's route. Hold buffers on data nets that the reroute
+is held through the ECO's route. Held clock wires near the reroute keep the
+spacing of their non-default rule against new wiring, and the stage fails
+where a new wire lands inside it. Hold buffers on data nets that the reroute
 disturbs are allowed and counted in the 15%.
 
 The revision's own count compares it with the base:
