@@ -247,13 +247,44 @@ netlist      ``LEVEL.v``, ``LEVEL.physical.v``               routed netlist with
 parasitics   ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,           extracted from the routed database; the
              ``LEVEL_FF.spef``                               kit's rules have one corner, so the three
                                                              files hold the same extraction
-constraints  ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``,        one a mode (the revision's are named
-             ``kmb_top.crossings.sdc``                       ``kmb_top_eco``), and the top's clock
-                                                             crossings in a file of their own
+constraints  ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``         one a mode, written by the flow; they read
+                                                             no other file
 ===========  ==============================================  ==========================================
 
-The revision's functional constraints source the crossings file, which only
-the base's folder holds; take it from there.
+The constraint files are written by the timer. The project's constraints of
+the level and revision are applied to the routed database with its extracted
+parasitics loaded at SS, TT and FF, and the timer writes them out. Each port
+delay therefore names its reference pin, the clock pin of the register
+nearest the mean clock arrival at the three corners together, and no file is
+sourced. The crossing exceptions, derates, uncertainty, case analysis,
+drivers and loads stand in the same file. Every setting of the project's
+constraints is compared with the written file before it is kept. The files
+carry no comments, so the reasons for the exceptions are found in the
+project's constraints.
+
+``make handoff-check`` reads each folder as the chip reads it: the kit's cell
+Liberty and the memories' Liberty from the platform, the folder's netlist,
+SPEF and constraints, and at the top the slice's Liberty view, one corner a
+session. Any warning from reading a file fails. In the functional mode the
+worst setup slack at SS and hold slack at FF must lie within 23.5 ps (2% of
+the core period) of the sign-off record. ``make handoff`` runs it last. A
+folder with a SPEF or a Liberty file taken out, or with a port name changed
+in a constraint file, failed the check.
+
+==============  ===================  ===================
+level           setup at SS          hold at FF
+==============  ===================  ===================
+kmb_slice       26.0 ps (38.0)       2.3 ps (1.2)
+kmb_top         50.4 ps (60.9)       7.7 ps (8.0)
+kmb_top_eco     34.3 ps (40.6)       7.7 ps (8.0)
+==============  ===================  ===================
+
+The figures come from the check of the release 1.0 databases (run
+handoff-try1), with the sign-off record of run release1 in brackets. Setup
+reads lower because the folder's SPEF is the flow's extraction, while the
+sign-off extracts afresh, and the flow's timer reads about 12 ps more
+pessimistic than OpenSTA on the slice's port paths. With the sign-off's
+extraction, the top's files give the recorded 60.9 ps in OpenSTA.
 
 The slices are frozen, so the ECO revision's slice views are those of the
 base, byte for byte, as the manifests of run release1 show.
@@ -276,9 +307,4 @@ hold margin                                     1.2 ps at FF inside the slice, o
                                                 in flat timing
 crosstalk                                       not timed, because the parasitics carry no coupling
 bump feed                                       no run has fed the top at discrete points at a bump pitch
-four-state simulation                           run on the RTL only, not on either netlist
-hand-off constraints                            the mode files read a script of the sign-off installation
-                                                to count port delays from the mean clock arrival, and the
-                                                crossings file by its repository path, so they are not
-                                                self-contained
 ==============================================  ==========================================================
