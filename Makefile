@@ -405,7 +405,8 @@ ci-checks: slice-place
 # part runs, and any failure fails the target at the end. Logs go to build/signoff-logs.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
-OWN_CHECKS := floorplan-checks slvt-check four-state four-state-base scan-shift flat-timing top-routed-equiv slice-routed-equiv
+OWN_CHECKS := floorplan-checks slvt-check four-state four-state-base scan-shift flat-timing top-routed-equiv slice-routed-equiv \
+  unit-mutants ir-bumps
 ECO_CHECKS := eco-check eco-floorplan-check eco-flat-timing eco-scan-shift eco-equiv four-state-eco
 
 signoff:
@@ -616,6 +617,25 @@ scan-shift-%: FORCE
 	  --seed $(SCAN_SEED) $(SCAN_FLAGS) --out $(SCAN_OUT)/$*
 	$(call run_scan_shift,$(SCAN_OUT)/$*/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_SEED),$(SCAN_THREADS),$(SCAN_OUT)/$*/sim.log)
 	python3 scripts/scan_shift.py check --out $(SCAN_OUT)/$*
+
+# Static drop of the routed top when it is fed from discrete bumps rather than along every M9
+# strap, with the slices at the power of their own sign-off run. A drop over the limits is
+# printed as a result, and only a run that gives no figure for a rail fails the target.
+IR_BUMPS := build/ir_bumps
+IR_BUMPS_CONFIG := build/ir_bumps_config
+IR_BUMPS_JOBS ?= 2
+IR_BUMPS_SLICE ?= build/signoff/kmb_slice/report.json
+BUMP_PITCH := 50
+BUMP_PAD := 25
+
+.PHONY: ir-bumps
+ir-bumps:
+	@mkdir -p $(IR_BUMPS_CONFIG)
+	python3 scripts/bump_sources.py generate --def $(TOP)/6_route.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+	  --slice-report $(IR_BUMPS_SLICE) --out $(IR_BUMPS_CONFIG)/kmb_top.bumps.toml
+	signoff run $(IR_BUMPS_CONFIG)/kmb_top.bumps.toml --only power,ir -j $(IR_BUMPS_JOBS) --out $(IR_BUMPS) > $(IR_BUMPS).log 2>&1 || true
+	tail -n 1 $(IR_BUMPS).log
+	python3 scripts/bump_sources.py summary --report $(IR_BUMPS)/report.json --slice-report $(IR_BUMPS_SLICE)
 
 # ECO: the revision of the routed top, built beside the base in a folder of its own
 .PHONY: eco eco-check eco-floorplan-check eco-flat-timing eco-scan-shift

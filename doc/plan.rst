@@ -613,30 +613,65 @@ y = 61.0 um, above the PLL keep-out. The sign-off configuration states no
 feed points of its own, so the IR check holds every pin shape at the supply
 along its whole length.
 
-The pin shapes therefore stand for the SoC's bumps as a feed on a 25 um pitch
-for each rail across the straps, with each pad drawn out along its strap to
-1.6 um by 344.6 um. That is a line feed on every strap, denser than any array
-of discrete bumps on the same straps. The SoC's grid above M9 must hold every
-strap at the supply, and the drop from the bumps down to M9 is not in the
-block's figures. No run has fed the top at discrete points at a bump pitch, so
-the drop for a coarser feed is not known. A slice's pins are its M6 straps (78
+The pin shapes therefore stand for a line feed on every strap, 1.6 um by
+344.6 um, which is denser than any array of discrete bumps on the same straps
+and gives the drop of the grid alone. A slice's pins are its M6 straps (78
 shapes a rail), which the top's M7 straps reach, and the slice's own run holds
 them at the supply in the same way.
 
-========  =====  ======  ======  =========
-level     limit  VDD     VSS     run
-========  =====  ======  ======  =========
-slice     0.4%   0.187%  0.189%  slice-so1
-top       2.6%   1.59%   1.48%   top-so1
-sum       3%     1.78%   1.67%
-========  =====  ======  ======  =========
+Bumps
+-----
 
-The figures come from the whole sign-off runs of the run table, at the
-typical corner (0.7 V) with the power of the workload run: 46.8 mW a slice,
-40.7 mW of it in the memories, and 384.3 mW for the block. The memories'
-power is that of their typical-only views, well above the 26 mW assumed, and
-the drop figures that rest on it are estimates. The top's worst point lies over
-slice 4, 11.1 mV below the supply.
+In the chip the block is fed through flip-chip bumps that land on its M9
+straps. The specification assumes micro-bumps on a 50 um pitch with 25 um
+square pads, VDD and VSS alternating in a checkerboard, because C4 bumps at
+150 um or more would leave this die about five bumps a rail, each carrying
+about 0.11 A into straps 1.6 um wide. The array gives 52 bumps a rail, which
+carry 10.6 mA each on average at the workload's 0.55 A (384.7 mW at 0.7 V).
+
+The array is centered on the die in 15 columns and 7 rows, at
+x = 17.2 + 50i um and y = 32.3 + 50j um, so every pad lies over exactly one
+strap of its own rail, 6.3 um from the pad's center. The VDD bump at
+(717.2, 32.3) um lies over the PLL keep-out, where no VDD strap runs, and is
+left out. Each bump is modeled by 26 feed points 1 um apart along its strap
+under the pad. ``make ir-bumps`` writes them from the routed DEF into a
+sign-off configuration that adds them to the top's own, runs the power and IR
+checks with it, and prints each rail's sum with the slice's drop. It fails
+only when the run gives no figure, since the drop is an analysis and not a
+sign-off limit of its own.
+
+Results
+-------
+
+=================  =====  ======  ======  =========
+drop               limit  VDD     VSS     run
+=================  =====  ======  ======  =========
+slice              0.4%   0.187%  0.189%  release1
+top, line feed     2.6%   1.59%   1.48%   release1
+top, bumps         2.6%   2.94%   3.11%   ir-bumps1
+sum, line feed     3%     1.78%   1.67%
+sum, bumps         3%     3.13%   3.30%
+=================  =====  ======  ======  =========
+
+The figures come from the whole sign-off run release1 and from run
+ir-bumps1, the power and IR checks with the bumps on the routed database of
+release1. Both are at the typical corner (0.7 V) with the power of the
+workload run: 46.8 mW a slice, 40.7 mW of it in the memories, and 384.7 mW
+for the block. The memories' power is that of their typical-only views, well
+above the 26 mW assumed, and the drop figures that rest on it are estimates.
+
+With the bumps the top misses its 2.6% by 0.34 points on VDD and 0.51 points
+on VSS, and the sum misses the 3% limit by 0.13 and 0.30 points. The
+worst points are supply pins of the lower-row slices, VDD at S4
+(82.5, 78.8 um, 20.6 mV) and VSS at S5 (248.0, 79.1 um, 21.8 mV). The line
+feed already drops 11.1 and 10.1 mV there. The remaining 9.4 and 11.7 mV come
+mostly from spreading each bump's current through the M8 and M9 straps, whose
+wire losses rise from 0.7 to 4.4 mW on VDD and from 0.9 to 4.8 mW on VSS,
+about 60% of it in M8. Twice the metal in both layers would roughly halve
+that part and bring the top to about 2.4% on both rails: M9 straps 3.2 um
+wide at the same pitch, and M8 straps at half the pitch, because the kit
+allows M8 no wider than 2.0 um. That estimate has not been run, and the grid
+is unchanged.
 
 ECO revision
 ============
