@@ -35,6 +35,13 @@ release1    186908c    kmb_top      sign-off      +60.9      0           +8.0  -
 release1    186908c    kmb_top_eco  sign-off      +40.6      0           +8.0  --        0       734.4 x 364.5 um     ECO revision
 release1    186908c    both         flat timing   +50.4      0           +7.7  --        --      --                   Release 1.0
 release1    186908c    eco          flat timing   +50.4      0           +7.7  --        --      --                   ECO revision
+eco-sp0     b480def    kmb_top_eco  ECO route     +29.0      0           +7.7  --        0       734.4 x 364.5 um     ECO revision
+eco-sp1     befaf6d    kmb_top_eco  ECO route     +29.0      0           +7.7  --        0       734.4 x 364.5 um     ECO revision
+equiv-r1    e90c036    both         equivalence   --         --          --    --        --      --                   ECO revision
+fstate-r1   e90c036    both         four-state    --         --          --    --        --      --                   ECO revision
+unit1       1e5b3b5    units        unit bench    --         --          --    --        --      --                   --
+ir-bumps1   ae5040d    kmb_top      power, IR     --         --          --    --        --      734.4 x 364.5 um     --
+handoff-t1  b83d4ce    both         hand-off      +50.4      0           +7.7  --        --      --                   --
 ==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
 
 The records are the Lane trial, First placement, First bench and mutant
@@ -47,3 +54,14 @@ the figures that the sign-off command recorded on each level's last whole
 run. The four-state reset simulation (``make four-state``) has no record of
 its own: it printed FOUR-STATE PASS, with no control output unknown after
 reset.
+
+Runs eco-sp0 to handoff-t1 were made on the routed databases of run
+release1, each with the script of the commit named, in folders of their own.
+Run eco-sp0 is the old clock holding with the new spacing check, which
+stopped the stage at 69 places, and eco-sp1 the fix, with none. Runs
+equiv-r1 and fstate-r1 are the own equivalence and four-state runs on the
+routed netlists of both revisions. Run unit1 is the unit bench at seed 1
+(bench notes, Unit bench). Run ir-bumps1 gave 2.94% on VDD and 3.11% on VSS
+at the top with discrete bumps (specification, Power). Run handoff-t1 read
+the hand-off folders in fresh timer sessions (integration notes, Hand-off
+views); its figures are the top's.
