@@ -35,7 +35,7 @@ release1    186908c    kmb_top      sign-off      +60.9      0           +8.0  -
 release1    186908c    kmb_top_eco  sign-off      +40.6      0           +8.0  --        0       734.4 x 364.5 um     ECO revision
 release1    186908c    both         flat timing   +50.4      0           +7.7  --        --      --                   Release 1.0
 release1    186908c    eco          flat timing   +50.4      0           +7.7  --        --      --                   ECO revision
-eco-sp0     b480def    kmb_top_eco  ECO route     +29.0      0           +7.7  --        0       734.4 x 364.5 um     ECO revision
+eco-sp0     befaf6d    kmb_top_eco  ECO route     +29.0      0           +7.7  --        0       734.4 x 364.5 um     ECO revision
 eco-sp1     befaf6d    kmb_top_eco  ECO route     +29.0      0           +7.7  --        0       734.4 x 364.5 um     ECO revision
 equiv-r1    e90c036    both         equivalence   --         --          --    --        --      --                   ECO revision
 fstate-r1   e90c036    both         four-state    --         --          --    --        --      --                   ECO revision
@@ -57,7 +57,7 @@ reset.
 
 Runs eco-sp0 to handoff-t1 were made on the routed databases of run
 release1, each with the script of the commit named, in folders of their own.
-Run eco-sp0 is the old clock holding with the new spacing check, which
+Run eco-sp0 is the script of that commit with the old clock holding put back, which
 stopped the stage at 69 places, and eco-sp1 the fix, with none. Runs
 equiv-r1 and fstate-r1 are the own equivalence and four-state runs on the
 routed netlists of both revisions. Run unit1 is the unit bench at seed 1
