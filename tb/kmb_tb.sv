@@ -100,6 +100,10 @@ module kmb_tb;
   int expect_count [MAX_LAYERS][LANE_COUNT];
   logic [63:0] expect_signature [MAX_LAYERS][LANE_COUNT];
 
+  // from this entry on a lane must send one entry a cycle (-1: not checked)
+  int hit_from [MAX_LAYERS][LANE_COUNT];
+  longint lane_previous_entry [LANE_COUNT];
+
   // voxel driver, requested by the sequence through drive_serial
   int drive_from = 0;
   int drive_to = 0;
@@ -376,6 +380,11 @@ module kmb_tb;
       if (position == 4 && entry[31:16] != entry[63:48]) fail($sformatf("layer %0d lane %0d entry %0d: group 4 holds %h at dx = 0, not the own index %h", monitor_layer, lane, lane_count[lane], entry[31:16], entry[63:48]));
       lane_signature[lane] = signature_next(lane_signature[lane], entry);
       lane_count[lane]++;
+      if (hit_from[monitor_layer][lane] >= 0 && lane_count[lane] > hit_from[monitor_layer][lane] + 1 && core_cycle != lane_previous_entry[lane] + 1) begin
+        fail($sformatf("layer %0d lane %0d: entry %0d came %0d cycles after the one before, but every lookup from entry %0d on hits the row cache",
+                       monitor_layer, lane, lane_count[lane] - 1, core_cycle - lane_previous_entry[lane], hit_from[monitor_layer][lane]));
+      end
+      lane_previous_entry[lane] = core_cycle;
       layer_entries++;
       layer_last_entry_cycle = core_cycle;
       if (layer_first_entry_cycle < 0) layer_first_entry_cycle = core_cycle;
@@ -809,6 +818,7 @@ module kmb_tb;
     foreach (expect_mem[i]) expect_mem[i] = '1;
     foreach (counter_mem[i]) counter_mem[i] = '1;
     foreach (beat_mem[i]) beat_mem[i] = '1;
+    foreach (hit_from[layer, lane]) hit_from[layer][lane] = -1;
     $readmemh({base, "meta.hex"}, meta_mem);
     if (meta_mem[0][32] !== 1'b0 || meta_mem[1][32] !== 1'b0 || meta_mem[2][32] !== 1'b1) begin
       fail($sformatf("%smeta.hex does not hold exactly two lines", base));
@@ -983,10 +993,155 @@ module kmb_tb;
       return;
     end
     $display("FIGURE voxels_per_kcycle %0.1f", per_kcycle(window_entries[0], window_end[0] - window_start[0] + 1));
+
+    // every lookup of layer 0 hits, so each lane sends one entry a cycle
+    if (window_entries[0] < LANE_COUNT * (window_end[0] - window_start[0] + 1)) begin
+      fail($sformatf("workload layer 0: %0d entries in %0d cycles of all-hit walk, fewer than 8 voxels every 9 cycles",
+                     window_entries[0], window_end[0] - window_start[0] + 1));
+    end
     $display("FIGURE layer0_window_start_ns %0.1f", window_start_time[0]);
     $display("FIGURE layer0_window_end_ns %0.1f", window_end_time[0]);
     $display("FIGURE layer0_voxels_per_kcycle %0.1f", per_kcycle(layer_expected_entries(0), layer_done_cycle[0] - layer_start_cycle(0)));
     if (layer_count > 1) $display("FIGURE room_voxels_per_kcycle %0.1f", per_kcycle(layer_expected_entries(1), layer_done_cycle[1] - layer_start_cycle(1)));
+  endtask
+
+  function automatic bit reuse_voxel(int x, int y, int z);
+    return y == 0 && x >= 1 && x <= 6 && z >= 1 && z <= 4;
+  endfunction
+
+  // local index of a neighbor in the scene's block, or none
+  function automatic logic [15:0] reuse_index(logic [15:0] index [8][8][8], int x, int y, int z);
+    if (x < 0 || x > 7 || y < 0 || y > 7 || z < 0 || z > 7) return 16'hffff;
+    return index[x][y][z];
+  endfunction
+
+  // One layer a slice, all voxels in one block, so arrival order, Morton
+  // order and walk order are the same and voxel k is numbered k. Every
+  // neighbor outside the block is absent.
+  function automatic void build_reuse_case();
+    logic [15:0] index [8][8][8];
+    logic [15:0] first_rows;
+    logic [15:0] later_rows;
+    int beat;
+    case_name = "reuse";
+    layer_count = LANE_COUNT;
+    beat_count = LANE_COUNT * REUSE_VOXELS;
+    foreach (hit_from[layer, lane]) hit_from[layer][lane] = -1;
+    beat = 0;
+    for (int slice = 0; slice < LANE_COUNT; slice++) begin
+      logic [8:0] cx;
+      logic [8:0] cz;
+      logic [63:0] signature;
+      int voxels;
+      bit found;
+
+      // a block of this slice with the block below it in range
+      found = 1'b0;
+      for (int z = 0; z < 16 && !found; z++) begin
+        for (int x = 0; x < 16 && !found; x++) begin
+          if (block_owner(9'(x), 9'd1, 9'(z)) == 3'(slice)) begin
+            cx = 9'(x);
+            cz = 9'(z);
+            found = 1'b1;
+          end
+        end
+      end
+      if (!found) fail($sformatf("bench: no block of slice %0d found for the reuse scene", slice));
+      if (block_owner(cx, 9'd0, cz) == 3'(slice)) fail($sformatf("bench: slice %0d owns the block below its reuse block", slice));
+
+      // beats in Morton order
+      layer_first_beat[slice] = beat;
+      stride_mem[slice] = '0;
+      voxels = 0;
+      foreach (index[x, y, z]) index[x][y][z] = 16'hffff;
+      for (int code = 0; code < 512; code++) begin
+        int x;
+        int y;
+        int z;
+        x = {code[6], code[3], code[0]};
+        y = {code[7], code[4], code[1]};
+        z = {code[8], code[5], code[2]};
+        if (!reuse_voxel(x, y, z)) continue;
+        index[x][y][z] = 16'(voxels);
+        beat_mem[beat] = {3'b000, 1'b0, 24'h0, 4'h0, 12'(8 * cz + z), 12'(8 + y), 12'(8 * cx + x)};
+        beat++;
+        voxels++;
+      end
+      beat_mem[beat - 1][64] = 1'b1;
+      if (voxels != REUSE_VOXELS) fail($sformatf("bench: the reuse scene has %0d voxels, not %0d", voxels, REUSE_VOXELS));
+
+      // entries, and the rows of the block below that each part looks up
+      signature = '0;
+      first_rows = '0;
+      later_rows = '0;
+      for (int code = 0; code < 512; code++) begin
+        int x;
+        int y;
+        int z;
+        x = {code[6], code[3], code[0]};
+        y = {code[7], code[4], code[1]};
+        z = {code[8], code[5], code[2]};
+        if (!reuse_voxel(x, y, z)) continue;
+        for (int group = 0; group < 9; group++) begin
+          int dy;
+          int dz;
+          dz = group / 3 - 1;
+          dy = group % 3 - 1;
+          signature = signature_next(signature, {index[x][y][z], reuse_index(index, x + 1, y + dy, z + dz),
+                                                 reuse_index(index, x, y + dy, z + dz), reuse_index(index, x - 1, y + dy, z + dz)});
+          if (y + dy < 0) begin
+            for (int dx = -1; dx <= 1; dx++) begin
+              int row;
+              row = 4 * ((x + dx) / 2) + (z + dz) / 2;
+              if (index[x][y][z] < REUSE_FIRST) first_rows[row] = 1'b1;
+              else later_rows[row] = 1'b1;
+            end
+          end
+        end
+      end
+      if ($countones(first_rows) <= CACHE_ROWS / 2 || $countones(first_rows) > CACHE_ROWS || (later_rows & ~first_rows) != '0) begin
+        fail($sformatf("bench: the reuse scene's first voxels fetch %0d rows, and its later ones %0d rows that they did not",
+                       $countones(first_rows), $countones(later_rows & ~first_rows)));
+      end
+
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        expect_count[slice][lane] = lane == slice ? ENTRIES_PER_VOXEL * REUSE_VOXELS : 0;
+        expect_signature[slice][lane] = lane == slice ? signature : '0;
+      end
+      hit_from[slice][slice] = ENTRIES_PER_VOXEL * REUSE_FIRST;
+      layer_dense[slice] = 1'b0;
+      $display("reuse: slice %0d block (%0d, 1, %0d), %0d rows of the block below", slice, cx, cz, $countones(first_rows));
+    end
+    layer_first_beat[layer_count] = beat;
+    stride_mem[layer_count] = '1;
+
+    for (int counter = 0; counter < COUNTERS; counter++) counter_mem[counter] = '0;
+    counter_mem[0] = 33'(beat_count);
+    counter_mem[1] = 33'(beat_count);
+    counter_mem[11] = 33'(layer_count);
+    counter_mem[12] = 33'(ENTRIES_PER_VOXEL * beat_count);
+    counter_mem[13] = 33'(REUSE_VOXELS);
+  endfunction
+
+  // The row cache holds 16 rows and is only refilled in turn, so a row
+  // fetched once in a walk that fetches no more than 16 is never fetched
+  // again. Counters start from a CONTROL clear.
+  task automatic run_reuse();
+    build_reuse_case();
+    gap_percent = 0;
+    credit_delay_percent = 0;
+    starve_mask = '0;
+    starve_cycles = 0;
+    wait_ready("after the cache case");
+    csr_write(REG_CONTROL, 32'h1);
+    new_case();
+    run_layers(1'b0);
+    check_counters("after the reuse scene");
+  endtask
+
+  task automatic run_cache();
+    run_case("cache", 10, 20, '0, 0);
+    run_reuse();
   endtask
 
   // core reset alone in mid-insert, mid-walk and mid-clear
@@ -1449,7 +1604,7 @@ module kmb_tb;
       "drops": run_case("drops", 10, 20, '0, 0);
       "index_full": run_case("index_full", 3, 5, '0, 0);
       "collide": run_case("collide", 10, 20, '0, 0);
-      "cache": run_case("cache", 10, 20, '0, 0);
+      "cache": run_cache();
       "edges": run_case("edges", 10, 20, '0, 0);
       "remote": run_case("remote", 0, 10, '0, 0);
       "displace": run_displace();

@@ -42,6 +42,14 @@ package kmb_tb_pkg;
   localparam longint TURN_PERIOD = 160;
   localparam int TURN_BACKLOG = 24;
 
+  // In the reuse scene each slice in turn holds one block, whose lowest y
+  // plane looks up rows of the empty block below. The first 18 voxels fetch
+  // 12 of those rows and the last 6 need no others, so with 16 rows in the
+  // cache none of their lookups misses.
+  localparam int REUSE_FIRST = 18;
+  localparam int REUSE_VOXELS = 24;
+  localparam int CACHE_ROWS = 16;
+
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
@@ -79,6 +87,16 @@ package kmb_tb_pkg;
 
   function automatic logic [63:0] signature_next(logic [63:0] signature, logic [63:0] entry);
     return {signature[62:0], signature[63]} ^ entry;
+  endfunction
+
+  function automatic logic [7:0] rotate_left(logic [7:0] value, int count);
+    return 8'((16'(value) << count) | (16'(value) >> (8 - count)));
+  endfunction
+
+  function automatic logic [2:0] block_owner(logic [8:0] cx, logic [8:0] cy, logic [8:0] cz);
+    logic [7:0] u;
+    u = cx[8:1] ^ rotate_left(cy[8:1], 3) ^ rotate_left(cz[8:1], 6);
+    return {cz[0], cy[0], cx[0]} ^ u[2:0] ^ u[5:3] ^ {1'b0, u[7:6]};
   endfunction
 
   // shift k of a STRIDE code: 0 is stride 1, 1 stride 2, 2 and 3 stride 4
