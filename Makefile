@@ -236,8 +236,10 @@ $(TOP)/kmb_top_SS.lib $(TOP)/kmb_top_TT.lib $(TOP)/kmb_top_FF.lib: $(TOP)/kmb_to
 # merged GDS, the netlists with and without the physical-only cells, SPEF by corner, Liberty by
 # corner, the LEF and the mode constraints. The top's GDS holds the slices' layout. The kit's
 # extraction rules have one corner, so the three SPEF files hold the same extraction.
+# The manifest's commit is marked when a source differs from it. runs/ is left out of that
+# comparison, because a sign-off run itself writes the record and the pictures there.
 HANDOFF := build/handoff
-HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- . || echo ' with uncommitted changes')
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs' || echo ' with uncommitted changes')
 
 $(BUILD)/%/handoff.inputs: $(BUILD)/%/6_route.odb FORCE
 	$(call stamp,$(BUILD)/$*/6_route.odb flow/setup.tcl flow/netlist.tcl flow/$(if $(filter kmb_top_eco,$*),kmb_top,$*).cfg.tcl \
