@@ -42,6 +42,7 @@ fstate-r1   e90c036    both         four-state    --         --          --    -
 unit1       1e5b3b5    units        unit bench    --         --          --    --        --      --                   --
 ir-bumps1   ae5040d    kmb_top      power, IR     --         --          --    --        --      734.4 x 364.5 um     --
 handoff-t1  b83d4ce    both         hand-off      +50.4      0           +7.7  --        --      --                   --
+bench-a2    7e4d8d0    both         mutants       --         --          --    --        --      --                   --
 ==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
 
 The records are the Lane trial, First placement, First bench and mutant
@@ -64,4 +65,7 @@ routed netlists of both revisions. Run unit1 is the unit bench at seed 1
 (bench notes, Unit bench). Run ir-bumps1 gave 2.94% on VDD and 3.11% on VSS
 at the top with discrete bumps (specification, Power). Run handoff-t1 read
 the hand-off folders in fresh timer sessions (integration notes, Hand-off
-views); its figures are the top's.
+views); its figures are the top's. Run bench-a2 is the sign-off command's
+bench and mutant checks of both levels with the hit-rate and row-cache checks
+(bench notes, Survivors of the mutant check): 28 of 30 and 18 of 20 mutants
+caught at each level.
