@@ -12,6 +12,20 @@ sdc = ["constraints/kmb_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/kmb_top.shift.sdc"]
 
+# In the functional mode a scan port carries the budget of its chain's clock:
+# chain 40 shifts on reg_clk, chains 0 to 39 on core_clk.
+[[timing.port]]
+name = "scan_*[40]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
 [[macro]]
 name = "kmb_slice"
 lef = "$slice/kmb_slice.lef"

@@ -14,9 +14,23 @@ sdc = ["constraints/kmb_top_eco.func.sdc"]
 name = "shift"
 sdc = ["constraints/kmb_top_eco.shift.sdc"]
 
-# The locked port entries come first and bind every port, so this file adds none. The revision's
-# budgets of 647 ps on the kernel-map bus and 588 ps on the voxel stream are held by make eco-check
-# on the constraints that the timer read.
+# In the functional mode a scan port carries the budget of its chain's clock:
+# chain 40 shifts on reg_clk, chains 0 to 39 on core_clk.
+[[timing.port]]
+name = "scan_*[40]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# The locked entries for km_* and vox_* come first and bind those ports to 470 ps, so the
+# revision's budgets of 647 and 588 ps are held by make eco-check on the constraints that the
+# timer read.
 
 [[macro]]
 name = "kmb_slice"
