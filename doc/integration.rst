@@ -298,13 +298,18 @@ are in the Release record. The items below are open.
 ==============================================  ==========================================================
 item                                            state
 ==============================================  ==========================================================
-request server's credit counter                 a mutant that no bench run catches; its only effect needs
-                                                two requesters at once, and no scene that reaches it was
-                                                found
+request server's credit counter                 the block bench does not catch its two mutants; the unit
+                                                bench does, with requests queued for servers that start
+                                                late, which the block never does
+bump feed                                       with 50 um micro-bumps the drop sums to 3.13% on VDD and
+                                                3.30% on VSS against 3% (run ir-bumps1); doubling the M8
+                                                and M9 metal is estimated to close it and was not run
 revision budgets                                the sign-off command holds the revision's port delays only
                                                 to 470 ps; the own count holds them to 647 and 588 ps
 hold margin                                     1.2 ps at FF inside the slice, on a port path, and 7.7 ps
                                                 in flat timing
-crosstalk                                       not timed, because the parasitics carry no coupling
-bump feed                                       no run has fed the top at discrete points at a bump pitch
+crosstalk                                       not timed, because the parasitics carry no coupling; the
+                                                revision's new wires keep the clock nets' double spacing
+hand-off timing                                 the folders' SPEF is the flow's extraction, and setup
+                                                read from them lies 6 to 12 ps below the sign-off's
 ==============================================  ==========================================================
