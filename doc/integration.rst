@@ -280,7 +280,7 @@ kmb_top_eco     34.3 ps (40.6)       7.7 ps (8.0)
 ==============  ===================  ===================
 
 The figures come from the check of the release 1.0 databases (run
-handoff-try1), with the sign-off record of run release1 in brackets. Setup
+handoff-t1), with the sign-off record of run release1 in brackets. Setup
 reads lower because the folder's SPEF is the flow's extraction, while the
 sign-off extracts afresh, and the flow's timer reads about 12 ps more
 pessimistic than OpenSTA on the slice's port paths. With the sign-off's
@@ -292,8 +292,8 @@ base, byte for byte, as the manifests of run release1 show.
 Open items
 ==========
 
-``kmb_slice`` gives SIGNOFF PASS in run release1; the verdicts of both tops
-are in the Release record. The items below are open.
+All three levels give SIGNOFF PASS in run release2 (Release 1.0.1 record).
+The items below are open.
 
 ==============================================  ==========================================================
 item                                            state

@@ -43,11 +43,16 @@ unit1       1e5b3b5    units        unit bench    --         --          --    -
 ir-bumps1   ae5040d    kmb_top      power, IR     --         --          --    --        --      734.4 x 364.5 um     --
 handoff-t1  b83d4ce    both         hand-off      +50.4      0           +7.7  --        --      --                   --
 bench-a2    7e4d8d0    both         mutants       --         --          --    --        --      --                   --
+release2    6b37a51    kmb_slice    sign-off      +38.0      0           +1.2  --        0       155.5 x 137.2 um     Release 1.0.1
+release2    6b37a51    kmb_top      sign-off      +60.9      0           +8.0  --        0       734.4 x 364.5 um     Release 1.0.1
+release2    6b37a51    kmb_top_eco  sign-off      +41.8      0           +8.0  --        0       734.4 x 364.5 um     Release 1.0.1
+release2    6b37a51    both         flat timing   +50.4      0           +7.7  --        --      --                   Release 1.0.1
+release2    6b37a51    eco          flat timing   +50.4      0           +7.7  --        --      --                   Release 1.0.1
 ==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
 
 The records are the Lane trial, First placement, First bench and mutant
 runs, First full pass, Flat timing across the slices, Scan shift simulation,
-RTL freeze, Closure, ECO revision and Release 1.0, each in this folder under
+RTL freeze, Closure, ECO revision, Release 1.0 and Release 1.0.1, each in this folder under
 its title. Run top-pre left out the checks that needed the bench, which was
 being changed; its 35 DRC faults are the V4 spacing faults of the Closure
 record, and its IR and power figures lacked the slices' own power. ``signoff.csv`` holds

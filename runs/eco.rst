@@ -60,6 +60,10 @@ routing of the revision's layout. Its worst setup is +40.6 ps at SS, on
 ``vox_data[37]`` into its intake register, and its worst hold +8.0 ps at FF,
 on a scan-in link.
 
+In run release2, with the clock spacing held in the reroute, the revision
+gave SIGNOFF PASS again with 30 checks, worst setup +41.8 ps at SS and hold
++8.0 ps at FF, and the stage reported no clock spacing warning (Release 1.0.1).
+
 .. code-block:: text
 
    PASS  frozen       4 of 4 items passed

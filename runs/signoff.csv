@@ -50,8 +50,8 @@ kmb_top_eco,exceptions,16
 kmb_top_eco,hold_slack_ns,0.007962
 kmb_top_eco,max_delays_ns,1.176
 kmb_top_eco,period_ns,1.176
-kmb_top_eco,power_mw,384.769
-kmb_top_eco,setup_slack_ns,0.040632
+kmb_top_eco,power_mw,384.767
+kmb_top_eco,setup_slack_ns,0.041814
 kmb_top_eco,synth_cells,33883
 kmb_top_eco,timed_endpoints,55784
-kmb_top_eco,wire_length_um,1.1998e+06
+kmb_top_eco,wire_length_um,1.19982e+06
