@@ -43,8 +43,15 @@ set m6_spacing 0.096
 set m6_offset 0.513
 set m7_width 0.544
 set m7_pitch 10.8
-set mesh_width 1.6
-set mesh_pitch 25.0
+# M8 and M9 carry nothing but power: straps just under the kit's 2 um maximum width at its
+# 1 um spacing for wide metal, so that each rail holds a third of each layer, and cut arrays
+# thinned to what the current through one crossing needs
+set mesh_width 1.8
+set mesh_spacing 1.0
+set mesh_pitch 5.6
+set mesh_offset 1.0
+set m7_m8_cut_pitch {0.2 0.2}
+set m8_m9_cut_pitch 0.3
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_L

@@ -33,15 +33,15 @@ if { $level eq "kmb_slice" } {
   add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
   add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset
   add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr { $m7_pitch / 4 }]
-  add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr { $mesh_pitch / 4 }]
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr { $mesh_pitch / 4 }]
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
   # Cut pitches keep the stacked cuts above M6 apart as the kit's rules ask.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-  add_pdn_connect -grid core -layers {M7 M8}
-  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
   # each slice's M6 pins meet the M7 straps
   define_pdn_grid -name slices -macro -cells {kmb_slice} -voltage_domains CORE \
