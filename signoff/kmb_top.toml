@@ -1,4 +1,4 @@
-include = "signoff/kmb_top.limits.toml"
+include = ["signoff/kmb_top.limits.toml", "signoff/kmb_top.bumps.toml"]
 design = "design.json"
 
 [vars]
