@@ -407,9 +407,12 @@ ci-checks: slice-place
 # part runs, and any failure fails the target at the end. Logs go to build/signoff-logs.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
-OWN_CHECKS := floorplan-checks slvt-check four-state four-state-base scan-shift flat-timing top-routed-equiv slice-routed-equiv \
-  unit-mutants ir-bumps
-ECO_CHECKS := eco-check eco-floorplan-check eco-flat-timing eco-scan-shift eco-equiv four-state-eco
+OWN_CHECKS := bump-points-check bump-check floorplan-checks slvt-check four-state four-state-base scan-shift \
+  flat-timing top-routed-equiv slice-routed-equiv unit-mutants
+ECO_CHECKS := bump-check-eco eco-check eco-floorplan-check eco-flat-timing eco-scan-shift eco-equiv four-state-eco
+# These follow both tops' sign-off: the sums read their reports, and the four analyses, which
+# take about 6 GB each, run side by side once the sign-offs have left the memory.
+LAST_CHECKS := ir-sum ir-sum-eco bump-currents ir-analyses
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -425,6 +428,9 @@ signoff:
 	done; \
 	wait $$top || status=1; \
 	wait $$eco || status=1; \
+	for check in $(LAST_CHECKS); do \
+	  $(MAKE) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 && echo "own check $$check passed" || { echo "own check $$check failed"; status=1; }; \
+	done; \
 	tail -n 1 $(SIGNOFF_LOGS)/kmb_slice.log $(SIGNOFF_LOGS)/kmb_top.log $(SIGNOFF_LOGS)/kmb_top_eco.log; \
 	exit $$status
 
@@ -620,24 +626,83 @@ scan-shift-%: FORCE
 	$(call run_scan_shift,$(SCAN_OUT)/$*/files.f,$(CELL_MODELS),scan_shift_tb,$(SCAN_SEED),$(SCAN_THREADS),$(SCAN_OUT)/$*/sim.log)
 	python3 scripts/scan_shift.py check --out $(SCAN_OUT)/$*
 
-# Static drop of the routed top when it is fed from discrete bumps rather than along every M9
-# strap, with the slices at the power of their own sign-off run. A drop over the limits is
-# printed as a result, and only a run that gives no figure for a rail fails the target.
-IR_BUMPS := build/ir_bumps
-IR_BUMPS_CONFIG := build/ir_bumps_config
-IR_BUMPS_JOBS ?= 2
-IR_BUMPS_SLICE ?= build/signoff/kmb_slice/report.json
+# The top's feed from its micro-bump array (specification, Power). The sign-off's IR check feeds
+# both tops at the committed points of signoff/kmb_top.bumps.toml, which bump-points writes from
+# the routed base; bump-points-check regenerates them and fails on any difference, and
+# bump-check fails on a point that does not lie on a routed M9 strap of its rail.
 BUMP_PITCH := 50
 BUMP_PAD := 25
+BUMP_STEP := 1
+BUMP_POINTS := signoff/kmb_top.bumps.toml
+BUMPS := build/bumps
+bump_points = python3 scripts/bump_sources.py points --def $(1) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --step $(BUMP_STEP) \
+  --shift-x $(2) --shift-y $(3) --made-by "$(4)" --out $(5)
 
-.PHONY: ir-bumps
-ir-bumps:
-	@mkdir -p $(IR_BUMPS_CONFIG)
-	python3 scripts/bump_sources.py generate --def $(TOP)/6_route.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
-	  --slice-report $(IR_BUMPS_SLICE) --out $(IR_BUMPS_CONFIG)/kmb_top.bumps.toml
-	signoff run $(IR_BUMPS_CONFIG)/kmb_top.bumps.toml --only power,ir -j $(IR_BUMPS_JOBS) --out $(IR_BUMPS) > $(IR_BUMPS).log 2>&1 || true
-	tail -n 1 $(IR_BUMPS).log
-	python3 scripts/bump_sources.py summary --report $(IR_BUMPS)/report.json --slice-report $(IR_BUMPS_SLICE)
+.PHONY: bump-points bump-points-check bump-check bump-check-eco bump-currents ir-sum ir-sum-eco ir-analyses ir-straps \
+  ir-shift-x ir-shift-y ir-shift-xy
+bump-points: top-route
+	$(call bump_points,$(TOP)/6_route.def,0,0,make bump-points,$(BUMP_POINTS))
+
+bump-points-check: top-route
+	@mkdir -p $(BUMPS)
+	$(call bump_points,$(TOP)/6_route.def,0,0,make bump-points,$(BUMPS)/kmb_top.bumps.toml)
+	diff -q $(BUMP_POINTS) $(BUMPS)/kmb_top.bumps.toml || { echo "bump-points-check: FAIL, $(BUMP_POINTS) is not the routed base's; run make bump-points"; exit 1; }
+	@echo "bump-points-check: PASS, $(BUMP_POINTS) is written from the routed base"
+
+bump-check: top-route
+	python3 scripts/bump_sources.py check --def $(TOP)/6_route.def --points $(BUMP_POINTS)
+
+bump-check-eco: eco
+	python3 scripts/bump_sources.py check --def $(ECO)/6_route.def --points $(BUMP_POINTS)
+
+# The sum of the top's sign-off drop and the slice's, per rail, against the requirements' 3%;
+# it reads the reports of make signoff.
+ir-sum:
+	python3 scripts/bump_sources.py summary --report build/signoff/kmb_top/report.json \
+	  --slice-report build/signoff/kmb_slice/report.json --label ir-sum
+
+ir-sum-eco:
+	python3 scripts/bump_sources.py summary --report build/signoff/kmb_top_eco/report.json \
+	  --slice-report build/signoff/kmb_slice/report.json --label ir-sum-eco
+
+# The largest currents of the sign-off's bump feed, along one M9 strap out of a pad and through
+# one crossing of each cut layer, from the IR check's current files (specification, Power)
+bump-currents:
+	for rail in VDD VSS; do python3 scripts/bump_sources.py currents --current build/signoff/kmb_top/ir/$$rail.current.csv \
+	  --points $(BUMP_POINTS) --rail $$rail || exit 1; done
+
+# Analyses beside the sign-off, each the power and IR checks of the routed base with another feed:
+# ir-straps along every M9 strap, as the sign-off fed the top before, and ir-shift-x, -y and -xy
+# at the bump array shifted by half a pitch. The slices count at their own sign-off run's power,
+# so these follow the slice's sign-off. Each fails when a rail's sum with the slice's drop is
+# over 3%, or when it gives no figure.
+IR := build/ir
+IR_JOBS ?= 1
+IR_SLICE := build/signoff/kmb_slice/report.json
+HALF_PITCH := 25
+ir_shift_x := $(HALF_PITCH) 0
+ir_shift_y := 0 $(HALF_PITCH)
+ir_shift_xy := $(HALF_PITCH) $(HALF_PITCH)
+
+ir-analyses:
+	$(MAKE) -k -j 4 ir-straps ir-shift-x ir-shift-y ir-shift-xy
+
+ir-straps: top-route
+	@rm -rf $(IR)/straps && mkdir -p $(IR)/straps
+	python3 scripts/bump_sources.py config --name kmb_top_straps --out $(IR)/straps/kmb_top_straps.toml
+	signoff run $(IR)/straps/kmb_top_straps.toml --only power,ir -j $(IR_JOBS) --out $(IR)/straps/run > $(IR)/straps/run.log 2>&1 || true
+	tail -n 1 $(IR)/straps/run.log
+	python3 scripts/bump_sources.py summary --report $(IR)/straps/run/report.json --slice-report $(IR_SLICE) --label ir-straps
+
+ir-shift-x ir-shift-y ir-shift-xy: ir-shift-%: top-route
+	@rm -rf $(IR)/shift_$* && mkdir -p $(IR)/shift_$*
+	$(call bump_points,$(TOP)/6_route.def,$(word 1,$(ir_shift_$*)),$(word 2,$(ir_shift_$*)),make ir-shift-$*,$(IR)/shift_$*/points.toml)
+	python3 scripts/bump_sources.py check --def $(TOP)/6_route.def --points $(IR)/shift_$*/points.toml
+	python3 scripts/bump_sources.py config --name kmb_top_shift_$* --points $(IR)/shift_$*/points.toml \
+	  --out $(IR)/shift_$*/kmb_top_shift_$*.toml
+	signoff run $(IR)/shift_$*/kmb_top_shift_$*.toml --only power,ir -j $(IR_JOBS) --out $(IR)/shift_$*/run > $(IR)/shift_$*/run.log 2>&1 || true
+	tail -n 1 $(IR)/shift_$*/run.log
+	python3 scripts/bump_sources.py summary --report $(IR)/shift_$*/run/report.json --slice-report $(IR_SLICE) --label ir-shift-$*
 
 # ECO: the revision of the routed top, built beside the base in a folder of its own
 .PHONY: eco eco-check eco-floorplan-check eco-flat-timing eco-scan-shift
