@@ -77,6 +77,12 @@ set hold_margin 10
 # Sign-off's extraction at the fast corner read the port hold paths 9 ps shorter than the
 # flow's, which left km_credit[4] 0.5 ps short at a 10 ps margin.
 set data_hold_margin 20
+# Paths from the input ports start at the reference register of the port budgets, elsewhere in
+# the tree. On scan_in[34], whose chain's first register sits on a gated leaf 60 ps later than the
+# reference, sign-off's extraction read the routed path 18.3 ps shorter than the flow's (4.1 ps
+# in the reference's clock, 5.9 ps in the port wire and buffer, 8.5 ps in the capture clock), and
+# the routed wires read it at least 18 ps shorter than the global route's estimate.
+set port_hold_margin 50
 
 # routing
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

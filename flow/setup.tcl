@@ -77,4 +77,16 @@ proc repair_hold {} {
   set_disable_timing -from CLK -to SI $scan_cells
   repair_timing -hold -hold_margin $::data_hold_margin
   unset_disable_timing -from CLK -to SI $scan_cells
+  if { ![info exists ::port_hold_margin] } {
+    return
+  }
+  # A path from an input port starts at the reference register's clock, which shares little
+  # of the tree with the register that captures it, so the error of the estimated clock wires
+  # does not cancel on it as it does between neighbours. The input ports' paths, scan inputs
+  # included, get a margin of their own, with every path that a register or a macro starts
+  # set aside for the pass.
+  set starts [concat [all_registers] [get_cells -quiet [lmap inst [macros] { $inst getName }]]]
+  set_false_path -hold -from $starts
+  repair_timing -hold -hold_margin $::port_hold_margin
+  unset_path_exceptions -hold -from $starts
 }
