@@ -263,6 +263,10 @@ module kmb_tb;
     bit in_reset;
     bit after_reset;
     bit draining;
+    // Before the bench's synchronizer has seen the first reset, the block's
+    // registers hold their start state and vox_ready means nothing, as for
+    // the unknown check.
+    if (!core_armed) return;
     in_reset = core_reset_age > 0;
     after_reset = core_out_edges < CLEAR_GUARD;
     if (in_reset) begin
