@@ -674,7 +674,7 @@ bump-currents:
 # Analyses beside the sign-off, each the power and IR checks of the routed base with another feed:
 # ir-straps along every M9 strap, as the sign-off fed the top before, and ir-shift-x, -y and -xy
 # at the bump array shifted by half a pitch. The slices count at their own sign-off run's power,
-# so these follow the slice's sign-off. Each fails when a rail's sum with the slice's drop is
+# which the configuration states, so these follow the slice's sign-off. Each fails when a rail's sum with the slice's drop is
 # over 3%, or when it gives no figure.
 IR := build/ir
 IR_JOBS ?= 1
@@ -689,7 +689,7 @@ ir-analyses:
 
 ir-straps: top-route
 	@rm -rf $(IR)/straps && mkdir -p $(IR)/straps
-	python3 scripts/bump_sources.py config --name kmb_top_straps --out $(IR)/straps/kmb_top_straps.toml
+	python3 scripts/bump_sources.py config --name kmb_top_straps --slice-report $(IR_SLICE) --out $(IR)/straps/kmb_top_straps.toml
 	signoff run $(IR)/straps/kmb_top_straps.toml --only power,ir -j $(IR_JOBS) --out $(IR)/straps/run > $(IR)/straps/run.log 2>&1 || true
 	tail -n 1 $(IR)/straps/run.log
 	python3 scripts/bump_sources.py summary --report $(IR)/straps/run/report.json --slice-report $(IR_SLICE) --label ir-straps
@@ -699,7 +699,7 @@ ir-shift-x ir-shift-y ir-shift-xy: ir-shift-%: top-route
 	$(call bump_points,$(TOP)/6_route.def,$(word 1,$(ir_shift_$*)),$(word 2,$(ir_shift_$*)),make ir-shift-$*,$(IR)/shift_$*/points.toml)
 	python3 scripts/bump_sources.py check --def $(TOP)/6_route.def --points $(IR)/shift_$*/points.toml
 	python3 scripts/bump_sources.py config --name kmb_top_shift_$* --points $(IR)/shift_$*/points.toml \
-	  --out $(IR)/shift_$*/kmb_top_shift_$*.toml
+	  --slice-report $(IR_SLICE) --out $(IR)/shift_$*/kmb_top_shift_$*.toml
 	signoff run $(IR)/shift_$*/kmb_top_shift_$*.toml --only power,ir -j $(IR_JOBS) --out $(IR)/shift_$*/run > $(IR)/shift_$*/run.log 2>&1 || true
 	tail -n 1 $(IR)/shift_$*/run.log
 	python3 scripts/bump_sources.py summary --report $(IR)/shift_$*/run/report.json --slice-report $(IR_SLICE) --label ir-shift-$*

@@ -107,15 +107,15 @@ def test_config_replaces_or_drops_the_feed(tmp_path):
     assert code == 1 and "no include line" in output, output
 
 
-def report(path, drops, power="pass"):
+def report(path, drops, power="pass", macro=376.0, total=380.0):
     items = [{"name": f"drop/{rail}", "text": f"{value:.2f}% (at most {limit})"} for rail, (value, limit) in drops.items()]
-    path.write_text(json.dumps({"figures": {"power_mw": 380.0}, "checks": {
+    path.write_text(json.dumps({"figures": {"power_mw": total, "macro_power_mw": macro}, "checks": {
         "power": {"status": power}, "ir": {"status": "pass", "items": items}}}))
     return path
 
 
 def test_summary_judges_the_sum(tmp_path):
-    block = report(tmp_path / "slice.json", {"VDD": (0.19, 0.4), "VSS": (0.19, 0.4)})
+    block = report(tmp_path / "slice.json", {"VDD": (0.19, 0.4), "VSS": (0.19, 0.4)}, macro=0.0, total=47.0)
     top = report(tmp_path / "top.json", {"VDD": (2.5, 2.6), "VSS": (2.4, 2.6)})
     code, output = run("summary", "--report", top, "--slice-report", block)
     assert code == 0, output
@@ -157,3 +157,22 @@ def test_currents_sum_cut_segments_into_crossings(tmp_path):
     current.write_text("\n".join(rows[:3] + ["M8,25.0,30.0"]) + "\n")
     code, output = run("currents", "--current", current, "--points", out, "--rail", "VDD")
     assert code == 1 and "unparsed line" in output, output
+
+
+def test_summary_fails_without_the_slices_power(tmp_path):
+    block = report(tmp_path / "slice.json", {"VDD": (0.19, 0.4), "VSS": (0.19, 0.4)}, macro=0.0, total=47.0)
+    top = report(tmp_path / "top.json", {"VDD": (0.4, 2.6), "VSS": (0.4, 2.6)}, macro=0.0, total=9.6)
+    code, output = run("summary", "--report", top, "--slice-report", block)
+    assert code == 1 and "the slices count at 0.0 mW, not at 8 times" in output, output
+
+
+def test_config_states_the_slices_power(tmp_path):
+    base = tmp_path / "top.toml"
+    base.write_text('include = ["limits.toml", "signoff/kmb_top.bumps.toml"]\n')
+    block = report(tmp_path / "slice.json", {"VDD": (0.19, 0.4), "VSS": (0.19, 0.4)}, macro=0.0, total=46.8223)
+    out = tmp_path / "straps.toml"
+    code, output = run("config", "--base", base, "--slice-report", block, "--out", out)
+    assert code == 0, output
+    assert tomllib.loads(out.read_text())["power"]["macro_mw"]["kmb_slice"] == 46.8223
+    code, output = run("config", "--base", base, "--slice-report", tmp_path / "none.json", "--out", out)
+    assert code == 1 and "no slice report" in output, output
