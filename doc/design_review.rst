@@ -43,10 +43,12 @@ R13    moderate  kernel-map pins across the north edge lie up to    all 529 pins
                  600 um from the output bank                                                                        the ECO's own count (run release1)
 R14    moderate  the stage budget assumed SLVT flip-flops           930 ps within a level, 850 ps across levels,    placed timing of both levels
                                                                     LVT flip-flops
-R15    serious   single-point bump feeds give 3.9% drop at the top  the top fed over the whole length of its M9     IR check of the whole sign-off runs:
-                                                                    straps, 29 a rail (specification, Power), and   slice 0.187% VDD, 0.189% VSS (run
-                                                                    the drop split as 0.4% in a slice and 2.6% at   slice-so1); top 1.59% VDD, 1.48% VSS
-                                                                    the top                                         (run top-so1)
+R15    serious   single-point bump feeds give 3.9% drop at the top  the top fed at an array of micro-bumps, 50 um   IR check of the whole sign-off run
+                                                                    pitch and 25 um pads, with feed points 1 um     release3, fed from the bumps: top
+                                                                    apart on the M9 straps under each pad, over     1.22% VDD, 1.13% VSS; slice 0.19%;
+                                                                    an M8 and M9 mesh with a third of each layer    sums 1.41% and 1.32% (3%); the array
+                                                                    a rail (specification, Power), and the drop     shifted half a pitch within 3% summed
+                                                                    split as 0.4% in a slice and 2.6% at the top    (make ir-analyses on that run)
 D1     serious   one slice receives seven numbers in one cycle and  a 32-entry number queue per slice that takes    insert_pipeline model; bench
                  has one open row                                   eight numbers a cycle; drain waits for it       ``collide`` (number burst)
 D2     serious   an order check against the previous beat accepts   the reference is the highest code that passed   bench ``drops`` (order after a

@@ -15,7 +15,7 @@ place of the kernel-map pins and in the budgets of the voxel and kernel-map
 interfaces. The ECO revision is made from the base's routed database with
 the clock tree and the slices frozen (Ossa-KMB specification, ECO revision).
 The figures of both revisions come from one whole sign-off run of every
-level, run release1 of the run table; its verdicts are in the Release
+level, run release3 of the run table; its verdicts are in the Release 1.1
 record.
 
 ========  ======================  ============================  ============================
@@ -23,7 +23,7 @@ revision  kernel-map pins         voxel and kernel-map budgets  figures
 ========  ======================  ============================  ============================
 base      north edge, M5 and M7   470 ps and 470 ps             from the routed database,
                                                                 runs of the run table
-ECO       east edge, M4 and M6    588 ps and 647 ps             run release1
+ECO       east edge, M4 and M6    588 ps and 647 ps             run release3
 ========  ======================  ============================  ============================
 
 Pins
@@ -57,7 +57,7 @@ The 529 ``km_*`` pins move to the upper part of the east edge, on M4 and M6,
 between the link's output bank at the north-east corner and the PLL
 keep-out, at least 20 um clear of the keep-out (above y = 80 um). They keep
 the order that they have on the north edge. Every other pin stays where it
-is in the base. In run release1 they lie from y = 316.2 to 352.9 um, below
+is in the base. In run release3 they lie from y = 316.2 to 352.9 um, below
 the top of the output bank at 352.9 um.
 
 Clocks
@@ -72,17 +72,17 @@ synchronizers inside the block.
 clock           ``func``    ``shift``   arrival at the registers,
                                         SS / TT / FF
 ==============  ==========  ==========  ================================
-``core_clk``    1.176 ns    10 ns       510 / 392 / 325 ps
-``reg_clk``     10 ns       10 ns       164 / 115 / 90 ps
+``core_clk``    1.176 ns    10 ns       492 / 376 / 310 ps
+``reg_clk``     10 ns       10 ns       203 / 142 / 111 ps
 ==============  ==========  ==========  ================================
 
 The arrival is that of each clock at the block's registers, counted from its
-pin, as the base's sign-off run top-so1 reports it. Timing uses 35 ps of setup
+pin, as the base's sign-off run release3 reports it. Timing uses 35 ps of setup
 and 8 ps of hold uncertainty on both clocks and a 5% derate for on-chip
 variation. The specification limits the spread of ``core_clk`` across the
-hierarchy to 100 ps. Flat timing of run release1 measured 65.6 ps at SS,
-43.3 ps at TT and 36.3 ps at FF on the base, and 65.6, 43.9 and 36.9 ps on the
-ECO revision, which changes no clock net.
+hierarchy to 100 ps. Flat timing of run release3 measured 65.0 ps at SS,
+49.2 ps at TT and 44.5 ps at FF on both revisions, since the ECO revision
+changes no clock net.
 
 Port budgets
 ============
@@ -109,7 +109,7 @@ in ``shift``. ``core_rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches
 only the first stage of its own synchronizer, within one core clock period,
 and has no hold check.
 
-Both revisions meet these budgets in run release1. The sign-off command
+Both revisions meet these budgets in run release3. The sign-off command
 holds the base's; the revision's 588 and 647 ps are held by its own count
 (``make eco-check``), because the specification's 470 ps entries bind those
 ports first in the sign-off configuration.
@@ -173,7 +173,7 @@ A bit sent on ``scan_in`` leaves ``scan_out`` after as many ``shift`` cycles
 as the chain has flip-flops, inverted where the table says. A load of the
 longest chain takes 1,741 cycles, 17.4 us at 10 ns. The lengths and
 inversions are those that the scan shift simulation measured on the routed
-netlists of run release1. The ECO revision adds no flip-flop and keeps the
+netlists of run release3. The ECO revision adds no flip-flop and keeps the
 base's chains, and the same run shifted all 41 chains of its netlist with the
 same lengths and inversions.
 
@@ -185,28 +185,61 @@ been simulated: no capture cycle and no test pattern.
 Power
 =====
 
-The supply pins are ``VDD`` and ``VSS`` on M9 only, 29 straps a rail, 1.6 um
-wide on a 25 um pitch, with the two rails 12.5 um apart. They run the height
-of the core, and those over the PLL keep-out start above it. The block's IR
-figures hold every strap at the supply along its whole length, so the SoC's
-grid above M9 must do the same. The drop from the SoC's bumps down to the M9
-straps is not in the block's figures. The pin model and the split of the drop
-between the levels are derived in the specification (Ossa-KMB specification,
-Power).
+The supply pins are ``VDD`` and ``VSS`` on M9 only: 129 VDD straps at
+x = 8.552 + 5.6k um and 130 VSS straps at x = 5.752 + 5.6k um, each 1.8 um
+wide, so that a VDD strap has a VSS strap 1.0 um to its west. They run the
+height of the core, from y = 10.0 to 354.5 um, and the ten of each rail east
+of x = 672 um start at y = 61.0 um, above the PLL keep-out. Under them the
+block's M8 straps of the same width and pitch cross the whole die. The pin
+model and the split of the drop between the levels are derived in the
+specification (Ossa-KMB specification, Power).
 
-=================================  ================  =================
-figure, typical corner             base              ECO
-=================================  ================  =================
-power on the workload run          384.7 mW          384.8 mW
-static IR drop at the top          1.59% VDD,        1.59% VDD,
-                                   1.48% VSS         1.48% VSS
-static IR drop in a slice          0.19% VDD and     the base's
-                                   VSS
-=================================  ================  =================
+Bump array
+----------
 
-Every figure comes from run release1.
-The slices are frozen, so their own figure carries over to the ECO revision.
-No run has fed the block at discrete points at a bump pitch.
+The block's IR figure signs off fed from an array of micro-bumps, which is a
+requirement on the SoC's bump map over the block:
+
+==========================  ===============================================================
+item                        requirement
+==========================  ===============================================================
+pitch and pad               50 um in x and y, square pads of 25 um on the block's M9 straps
+rails                       VDD and VSS alternating in a checkerboard, VDD where i + j is
+                            even
+positions                   x = 17.216 + 50i um (i = 0 to 14) and y = 32.255 + 50j um
+                            (j = 0 to 6) from the block's origin; the VDD bump at
+                            (717.216, 32.255) um lies over the PLL keep-out and feeds
+                            nothing, which leaves 52 bumps a rail
+feed                        each pad contacts every M9 strap of its rail under it, four or
+                            five straps, along the pad's whole height
+shifted maps checked        the same lattice moved by 25 um in x, in y and in both, as
+                            analyses, each with the slice's drop within 3% a rail
+==========================  ===============================================================
+
+The drop from the SoC's bumps down to the M9 straps, through the pads and
+any redistribution metal above M9, is not in the block's figures. A bump
+map that leaves a rail's straps without a pad over any 50 um of their
+length, or contacts fewer straps under a pad, is outside what the block was
+signed off with.
+
+==================================  ==================  ==================
+figure, typical corner              base                ECO
+==================================  ==================  ==================
+power on the workload run           384.2 mW            384.2 mW
+static IR drop at the top, fed      1.22% VDD,          1.22% VDD,
+from the bump array                 1.13% VSS           1.13% VSS
+static IR drop in a slice           0.19% VDD and VSS   the base's
+sum of the two, per rail            1.41% VDD,          1.41% VDD,
+                                    1.32% VSS           1.32% VSS
+sum with the array shifted by       1.39% VDD,          the base's grid
+half a pitch, worst of three        1.31% VSS
+==================================  ==================  ==================
+
+Every figure comes from run release3, the shifted arrays from the
+analyses on its databases. The slices are frozen, so their own figure
+carries over to the ECO revision. The memories' view power, 40.7 mW a slice
+against the 26 mW that the requirements assume, makes every drop figure
+conservative.
 
 Memories
 ========
@@ -275,24 +308,28 @@ in a constraint file, failed the check.
 level           setup at SS          hold at FF
 ==============  ===================  ===================
 kmb_slice       26.0 ps (38.0)       2.3 ps (1.2)
-kmb_top         50.4 ps (60.9)       7.7 ps (8.0)
-kmb_top_eco     34.3 ps (40.6)       7.7 ps (8.0)
+kmb_top         59.2 ps (68.2)       4.4 ps (3.8)
+kmb_top_eco     39.0 ps (68.2)       4.4 ps (3.8)
 ==============  ===================  ===================
 
-The figures come from the check of the release 1.0 databases (run
-handoff-t1), with the sign-off record of run release1 in brackets. Setup
-reads lower because the folder's SPEF is the flow's extraction, while the
-sign-off extracts afresh, and the flow's timer reads about 12 ps more
-pessimistic than OpenSTA on the slice's port paths. With the sign-off's
-extraction, the top's files give the recorded 60.9 ps in OpenSTA.
+The figures come from the check of the release 1.1 databases in run
+release3, with that run's sign-off record in brackets. Setup reads lower
+because the folder's SPEF is the flow's extraction, while the sign-off
+extracts afresh. The revision's top fails the check: its folder's
+constraints hold the voxel and kernel-map ports to 588 and 647 ps, and its
+worst setup, 39.0 ps, is the path from ``u_intake.ready_q`` to
+``vox_ready`` at 588 ps, while the sign-off binds those ports to the locked
+470 ps entries and records the base's worst path, 68.2 ps. The 29.3 ps
+between the two are over the check's 23.5 ps; the slack itself is met in
+every reading (13.1 ps in flat timing). The other 15 readings pass.
 
 The slices are frozen, so the ECO revision's slice views are those of the
-base, byte for byte, as the manifests of run release1 show.
+base, byte for byte, as the manifests of run release3 show.
 
 Open items
 ==========
 
-All three levels give SIGNOFF PASS in run release2 (Release 1.0.1 record).
+All three levels give SIGNOFF PASS in run release3 (Release 1.1 record).
 The items below are open.
 
 ==============================================  ==========================================================
@@ -301,15 +338,15 @@ item                                            state
 request server's credit counter                 the block bench does not catch its two mutants; the unit
                                                 bench does, with requests queued for servers that start
                                                 late, which the block never does
-bump feed                                       with 50 um micro-bumps the drop sums to 3.13% on VDD and
-                                                3.30% on VSS against 3% (run ir-bumps1); doubling the M8
-                                                and M9 metal is estimated to close it and was not run
+hand-off check of the revision                  the revision's top reads 39.0 ps of setup at SS from its
+                                                folder against 68.2 ps recorded, over the 23.5 ps
+                                                tolerance, because the sign-off binds its ports to 470 ps
 revision budgets                                the sign-off command holds the revision's port delays only
                                                 to 470 ps; the own count holds them to 647 and 588 ps
-hold margin                                     1.2 ps at FF inside the slice, on a port path, and 7.7 ps
-                                                in flat timing
+hold margin                                     1.2 ps at FF inside the slice, on a port path, 3.8 ps at
+                                                the top and 4.4 ps in flat timing
 crosstalk                                       not timed, because the parasitics carry no coupling; the
                                                 revision's new wires keep the clock nets' double spacing
 hand-off timing                                 the folders' SPEF is the flow's extraction, and setup
-                                                read from them lies 6 to 12 ps below the sign-off's
+                                                read from them lies 9 to 12 ps below the sign-off's
 ==============================================  ==========================================================

@@ -564,9 +564,9 @@ After the placement grid, the site rows and the 0.432 um slice step, the
 floorplan stage reports a die of 734.43 x 364.51 um, 2.01 to 1, with an area
 of 0.268 mm2.
 
-Routing uses M1 to M7, and power uses an M8 and M9 mesh of 1.6 um straps at
-a 25 um pitch, which reaches the slices' M6 pins through M7 straps at a
-10.8 um pitch.
+Routing uses M1 to M7, and power uses an M8 and M9 mesh of 1.8 um straps,
+a VDD and a VSS strap every 5.6 um (Power), which reaches the slices' M6 pins
+through M7 straps at a 10.8 um pitch.
 
 =================================================  =====  ======================================
 pins                                               edge   place
@@ -603,75 +603,136 @@ The assumed power at the typical corner is 3 mW for each 256x64 memory and
 split as 0.4% inside a slice and 2.6% at the top, because the drops of the
 levels add.
 
-The top's supply pins are its M9 straps. The grid stage keeps the M9 shapes
-of the straps that end on the die edge as pins and drops the rest, so each
-rail has 29 pin shapes, 1.6 um wide on a 25 um pitch, with the two rails
-12.5 um apart (VDD at x = 23.5 + 25k um and VSS at x = 11.0 + 25k um, for k
-from 0 to 28). They run the core's height, from y = 10.0 to 354.5 um, except
-the five east of x = 672 um (three of VDD and two of VSS), which start at
-y = 61.0 um, above the PLL keep-out. The sign-off configuration states no
-feed points of its own, so the IR check holds every pin shape at the supply
-along its whole length.
+Which figure signs off
+----------------------
 
-The pin shapes therefore stand for a line feed on every strap, 1.6 um by
-344.6 um, which is denser than any array of discrete bumps on the same straps
-and gives the drop of the grid alone. A slice's pins are its M6 straps (78
-shapes a rail), which the top's M7 straps reach, and the slice's own run holds
-them at the supply in the same way.
+In the chip the block is fed through flip-chip bumps that land on its M9
+straps, so the top's drop signs off fed at the bump array below (Bumps): the
+sign-off configurations of both revisions give the IR check one feed point
+for every micro-metre of M9 strap under each pad of the rail's bumps, and the
+check judges the drop against the top's 2.6% a rail. The figure fed along
+every M9 strap, which held each strap at the supply over its whole length, is
+the drop of the grid alone: no chip feeds a block that way, so it stays an
+analysis beside the sign-off (``make ir-straps``). The slice keeps its own
+figure, fed on its M6 pins, and the sum of the two is held to 3% a rail
+(``make ir-sum``).
+
+Grid
+----
+
+The top's grid has the cells' rails on M1 and M2, M5 and M6 straps in the
+band and the column, M7 straps over the whole die, and a mesh of M8 and M9
+over the whole die. Signal and clock routing end at M7, so M8 and M9 carry
+nothing but power, and the mesh takes as much of both layers as the kit
+allows.
+
+=====  ==========  ======  =============  ============  =====================================================
+layer  direction   width   pitch, a rail  share a rail  the kit's limit that bounds it
+=====  ==========  ======  =============  ============  =====================================================
+M7     vertical    0.544   10.8 um        5.0%          a signal layer; unchanged
+M8     horizontal  1.8 um  5.6 um         32.1%         width at most 2.0 um (the LEF's MAXWIDTH, rule
+                                                        M8.W.5); 1.0 um apart, the spacing of edges 1 um
+                                                        long or more (the LEF's table, rule M8.S.8)
+M9     vertical    1.8 um  5.6 um         32.1%         the same (rules M9.W.5 and M9.S.8)
+=====  ==========  ======  =============  ============  =====================================================
+
+On M8 and M9 each VDD strap has a VSS strap 1.0 um away, and the pair
+repeats every 5.6 um, so each layer is 64.3% metal with 1.0 um between all
+straps. M9 holds 129 VDD straps at x = 8.552 + 5.6k um and 130 VSS straps at
+x = 5.752 + 5.6k um, from y = 10.0 to 354.5 um; the ten of each rail east of
+x = 672 um start at y = 61.0 um, above the PLL keep-out. M8 holds 61 VDD
+straps at y = 13.79 + 5.6k um and 62 VSS straps at y = 10.99 + 5.6k um. The
+straps are 1.8 um wide rather than 2.0 um: the share a rail is nearly the
+same (32.1% against 33.3% at a 6.0 um pitch), and below 1.805 um the LEF asks
+no second cut within 1.705 um of each connection (MINIMUMCUT). Each crossing
+of an M7 strap with an M8 strap of its rail has 27 V7 cuts (9 by 3 at a
+0.2 um pitch), and each crossing of M8 and M9 straps of one rail 36 V8 cuts
+(6 by 6 at 0.3 um).
+
+The grid follows from the drop maps and current files of run ir-bumps1, the
+old grid of 1.6 um straps at a 25 um pitch (6.4% of each layer a rail) fed
+from the same bumps. Of the 20.6 mV at VDD's worst point, a supply pin of
+slice S4, about 9 mV lay in the slice's M6 pins between the pin and the
+nearest M7 strap and in the M7 straps, which the top cannot change without
+changing a signal layer or the slice, and 9.5 mV in spreading each bump's
+current through the M8 and M9 straps, whose losses were 2.79 mW and 1.72 mW
+against 1.41 mW in M7. Five times the metal a rail in both layers cuts that
+spreading about five times. With straps 5.6 um apart every 25 um pad covers
+four or five straps of its rail wherever it lies, so the straps need no
+alignment with the bump columns, and an array shifted against the block
+sees the same grid. The cut arrays fill each crossing at the pitches above;
+in run release3 the largest current through one M8-M9
+crossing is 1.69 mA on VDD, 47 uA a cut, and through one M7-M8 crossing
+1.41 mA on VSS, 52 uA a cut, and the largest current along one M9 strap out
+of a bump's pad is 2.51 mA on VDD (``make bump-currents``, from the IR
+check's current files; the check does not judge current density, and
+these figures are not held to a limit). The block draws about 0.55 A a rail
+(384 mW at 0.7 V), 10.6 mA a bump on average.
+
+Global routing keeps its zero overflow. The V7 cuts take some M7 tracks
+over the M7 straps: M7's capacity fell from 4,891,767 to 4,889,706 tracks
+and its demand rose from 127,903 to 131,489, from 2.61% to 2.69% of it (runs
+grid0 and grid3). The gcell edges that exceed the adjusted capacity, all
+with free tracks, went from 25 to 28, none of them on M7.
 
 Bumps
 -----
 
-In the chip the block is fed through flip-chip bumps that land on its M9
-straps. The specification assumes micro-bumps on a 50 um pitch with 25 um
-square pads, VDD and VSS alternating in a checkerboard, because C4 bumps at
-150 um or more would leave this die about five bumps a rail, each carrying
-about 0.11 A into straps 1.6 um wide. The array gives 52 bumps a rail, which
-carry 10.6 mA each on average at the workload's 0.55 A (384.7 mW at 0.7 V).
+The specification assumes micro-bumps on a 50 um pitch with 25 um square
+pads, VDD and VSS alternating in a checkerboard, because C4 bumps at 150 um
+or more would leave this die about five bumps a rail. The array is centered
+on the die in 15 columns and 7 rows, at x = 17.216 + 50i um and
+y = 32.255 + 50j um from the block's origin, VDD where i + j is even. The VDD
+bump at (717.2, 32.3) um lies over the PLL keep-out, where no strap runs,
+and feeds nothing, which leaves 52 bumps a rail. Each pad covers four or five
+M9 straps of its rail, and each bump is fed at 26 points 1 um apart along
+each of them: 5,954 points on VDD and 6,006 on VSS.
 
-The array is centered on the die in 15 columns and 7 rows, at
-x = 17.2 + 50i um and y = 32.3 + 50j um, so every pad lies over exactly one
-strap of its own rail, 6.3 um from the pad's center. The VDD bump at
-(717.2, 32.3) um lies over the PLL keep-out, where no VDD strap runs, and is
-left out. Each bump is modeled by 26 feed points 1 um apart along its strap
-under the pad. ``make ir-bumps`` writes them from the routed DEF into a
-sign-off configuration that adds them to the top's own, runs the power and IR
-checks with it, and prints each rail's sum with the slice's drop. It fails
-only when the run gives no figure, since the drop is an analysis and not a
-sign-off limit of its own.
+``make bump-points`` writes the points from the routed base's straps into
+``signoff/kmb_top.bumps.toml``, which says that it is generated, and both
+revisions' sign-off configurations include it. ``make bump-points-check``
+writes them again and fails on any difference, and ``make bump-check`` and
+``make bump-check-eco`` fail on a point that does not lie on a routed M9
+strap of its rail in each revision; with one VDD strap moved by 2 um the
+check failed on 104 points (Release 1.1 record).
+
+The SoC's bump map is not yet fixed, so the same lattice shifted by half a
+pitch, 25 um in x, in y and in both, runs through the same power and IR
+checks as analyses (``make ir-shift-x``, ``ir-shift-y``, ``ir-shift-xy``).
+A shifted array holds every bump whose pad overlaps the die, so its edge
+bumps feed only the straps under the part of the pad on the die.
 
 Results
 -------
 
-=================  =====  ======  ======  =========
-drop               limit  VDD     VSS     run
-=================  =====  ======  ======  =========
-slice              0.4%   0.187%  0.189%  release1
-top, line feed     2.6%   1.59%   1.48%   release1
-top, bumps         2.6%   2.94%   3.11%   ir-bumps1
-sum, line feed     3%     1.78%   1.67%
-sum, bumps         3%     3.13%   3.30%
-=================  =====  ======  ======  =========
+=================================  =====  ======  ======  ===============
+drop                               limit  VDD     VSS     run
+=================================  =====  ======  ======  ===============
+slice                              0.4%   0.187%  0.189%  release3
+top, bump-fed (signs off)          2.6%   1.22%   1.13%   release3
+sum, bump-fed                      3%     1.41%   1.32%   release3
+sum, array shifted 25 um in x      3%     1.39%   1.31%   ir-rel3
+sum, array shifted 25 um in y      3%     1.39%   1.30%   ir-rel3
+sum, array shifted in both         3%     1.38%   1.28%   ir-rel3
+top, fed along every M9 strap      --     0.96%   0.86%   ir-rel3
+top, bump-fed, old grid            2.6%   2.94%   3.11%   ir-bumps1
+=================================  =====  ======  ======  ===============
 
-The figures come from the whole sign-off run release1 and from run
-ir-bumps1, the power and IR checks with the bumps on the routed database of
-release1. Both are at the typical corner (0.7 V) with the power of the
-workload run: 46.8 mW a slice, 40.7 mW of it in the memories, and 384.7 mW
-for the block. The memories' power is that of their typical-only views, well
-above the 26 mW assumed, and the drop figures that rest on it are estimates.
-
-With the bumps the top misses its 2.6% by 0.34 points on VDD and 0.51 points
-on VSS, and the sum misses the 3% limit by 0.13 and 0.30 points. The
-worst points are supply pins of the lower-row slices, VDD at S4
-(82.5, 78.8 um, 20.6 mV) and VSS at S5 (248.0, 79.1 um, 21.8 mV). The line
-feed already drops 11.1 and 10.1 mV there. The remaining 9.4 and 11.7 mV come
-mostly from spreading each bump's current through the M8 and M9 straps, whose
-wire losses rise from 0.7 to 4.4 mW on VDD and from 0.9 to 4.8 mW on VSS,
-about 60% of it in M8. Twice the metal in both layers would roughly halve
-that part and bring the top to about 2.4% on both rails: M9 straps 3.2 um
-wide at the same pitch, and M8 straps at half the pitch, because the kit
-allows M8 no wider than 2.0 um. That estimate has not been run, and the grid
-is unchanged.
+The figures are at the typical corner (0.7 V) with the power of the
+workload run of release3: 46.8 mW a slice, 40.7 mW of it in the memories,
+and 384.2 mW for the block, the same in both revisions. The memories' power
+is that of their typical-only views, well above the 26 mW a slice that the
+requirements assume, so every drop figure here is conservative. The worst
+points are supply pins of the slices: VDD at S0 (82.5, 285.7 um, 8.55 mV)
+and VSS at S6 (415.2, 79.1 um, 7.91 mV), against 20.6 and 21.8 mV on the
+old grid. The shifted arrays and the strap feed (run ir-rel3) ran on the
+release run's databases with the slices at that run's power; the release
+commit's own analyses were stopped, because their configurations counted
+the slices at no power (Release 1.1 record). The top's shifted drops are
+1.20% to 1.21% on VDD and 1.09% to 1.12% on VSS, so the array's place
+against the straps moves the drop by less than 0.05 points. Fed along every
+strap the top drops 0.96% and 0.86%, against 1.59% and 1.48% on the old
+grid.
 
 ECO revision
 ============

@@ -9,51 +9,68 @@ on extracted wires, and sign-off rows the sign-off command's worst setup and
 hold over every corner and mode. Overflow is the global route's, in tracks,
 and DRC the detailed route's violations.
 
-==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
-run         commit     level        stage         WNS (ps)   TNS (ps)    hold  overflow  DRC     area                 record
-==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
-lanes3-p    3dc4eb3    kmb_slice    placement     +89.9      0           --    --        --      158.1 x 126.4 um     First placement
-lanes3-t    3dc4eb3    kmb_top      placement     +112.3     0           --    --        --      744.8 x 342.9 um     First placement
-lanes4-p    d06c7b6    kmb_slice    placement     +79.4      0           --    --        --      155.5 x 137.2 um     First placement
-lanes4-t    d06c7b6    kmb_top      placement     +118.5     0           --    --        --      734.4 x 364.5 um     First placement
-bench4      383d854    kmb_top      bench         --         --          --    --        --      --                   First bench and mutant runs
-mutants3    3dc4eb3    kmb_top      mutants       --         --          --    --        --      --                   First bench and mutant runs
-slice-r1    3f7d565    kmb_slice    route         +28.6      0           +7.0  12        0       155.5 x 137.2 um     First full pass
-top-r0      f4a21e2    kmb_top      route         --         --          --    --        7741    734.4 x 364.5 um     First full pass
-top-r1      907cbef    kmb_top      route         +76.3      0           +1.5  --        69      734.4 x 364.5 um     First full pass
-top-r2      3f7d565    kmb_top      route         +61.7      0           +2.9  35        0       734.4 x 364.5 um     First full pass
-slice-so1   0481205    kmb_slice    sign-off      +38.0      0           +1.2  --        0       155.5 x 137.2 um     First full pass
-top-so1     0481205    kmb_top      sign-off      +72.0      0           +7.8  --        4800    734.4 x 364.5 um     First full pass
-flat1       0481205    both         flat timing   +50.7      0           +0.4  --        --      --                   Flat timing across the slices
-scan1       0481205    both         scan shift    --         --          --    --        --      --                   Scan shift simulation
-fourstate   2176fe3    kmb_top      four-state    --         --          --    --        --      --                   --
-freeze      383d854    both         coverage      --         --          --    --        --      --                   RTL freeze
-top-pre     2133608    kmb_top      sign-off      +60.9      0           +8.2  --        35      734.4 x 364.5 um     Closure
-so-cuts     69d9370    kmb_top      drc, routing  --         --          --    --        0       734.4 x 364.5 um     Closure
-release1    186908c    kmb_slice    sign-off      +38.0      0           +1.2  --        0       155.5 x 137.2 um     Release 1.0
-release1    186908c    kmb_top      sign-off      +60.9      0           +8.0  --        0       734.4 x 364.5 um     Release 1.0
-release1    186908c    kmb_top_eco  sign-off      +40.6      0           +8.0  --        0       734.4 x 364.5 um     ECO revision
-release1    186908c    both         flat timing   +50.4      0           +7.7  --        --      --                   Release 1.0
-release1    186908c    eco          flat timing   +50.4      0           +7.7  --        --      --                   ECO revision
-eco-sp0     befaf6d    kmb_top_eco  ECO route     +29.0      0           +7.7  --        0       734.4 x 364.5 um     ECO revision
-eco-sp1     befaf6d    kmb_top_eco  ECO route     +29.0      0           +7.7  --        0       734.4 x 364.5 um     ECO revision
-equiv-r1    e90c036    both         equivalence   --         --          --    --        --      --                   ECO revision
-fstate-r1   e90c036    both         four-state    --         --          --    --        --      --                   ECO revision
-unit1       1e5b3b5    units        unit bench    --         --          --    --        --      --                   --
-ir-bumps1   ae5040d    kmb_top      power, IR     --         --          --    --        --      734.4 x 364.5 um     --
-handoff-t1  b83d4ce    both         hand-off      +50.4      0           +7.7  --        --      --                   --
-bench-a2    7e4d8d0    both         mutants       --         --          --    --        --      --                   --
-release2    6b37a51    kmb_slice    sign-off      +38.0      0           +1.2  --        0       155.5 x 137.2 um     Release 1.0.1
-release2    6b37a51    kmb_top      sign-off      +60.9      0           +8.0  --        0       734.4 x 364.5 um     Release 1.0.1
-release2    6b37a51    kmb_top_eco  sign-off      +41.8      0           +8.0  --        0       734.4 x 364.5 um     Release 1.0.1
-release2    6b37a51    both         flat timing   +50.4      0           +7.7  --        --      --                   Release 1.0.1
-release2    6b37a51    eco          flat timing   +50.4      0           +7.7  --        --      --                   Release 1.0.1
-==========  =========  ===========  ============  =========  ==========  ====  ========  ======  ===================  ===============================
+==========  =========  ===========  ============  =========  ==========  =====  ========  ======  ===================  ===============================
+run         commit     level        stage         WNS (ps)   TNS (ps)    hold   overflow  DRC     area                 record
+==========  =========  ===========  ============  =========  ==========  =====  ========  ======  ===================  ===============================
+lanes3-p    3dc4eb3    kmb_slice    placement     +89.9      0           --     --        --      158.1 x 126.4 um     First placement
+lanes3-t    3dc4eb3    kmb_top      placement     +112.3     0           --     --        --      744.8 x 342.9 um     First placement
+lanes4-p    d06c7b6    kmb_slice    placement     +79.4      0           --     --        --      155.5 x 137.2 um     First placement
+lanes4-t    d06c7b6    kmb_top      placement     +118.5     0           --     --        --      734.4 x 364.5 um     First placement
+bench4      383d854    kmb_top      bench         --         --          --     --        --      --                   First bench and mutant runs
+mutants3    3dc4eb3    kmb_top      mutants       --         --          --     --        --      --                   First bench and mutant runs
+slice-r1    3f7d565    kmb_slice    route         +28.6      0           +7.0   12        0       155.5 x 137.2 um     First full pass
+top-r0      f4a21e2    kmb_top      route         --         --          --     --        7741    734.4 x 364.5 um     First full pass
+top-r1      907cbef    kmb_top      route         +76.3      0           +1.5   --        69      734.4 x 364.5 um     First full pass
+top-r2      3f7d565    kmb_top      route         +61.7      0           +2.9   35        0       734.4 x 364.5 um     First full pass
+slice-so1   0481205    kmb_slice    sign-off      +38.0      0           +1.2   --        0       155.5 x 137.2 um     First full pass
+top-so1     0481205    kmb_top      sign-off      +72.0      0           +7.8   --        4800    734.4 x 364.5 um     First full pass
+flat1       0481205    both         flat timing   +50.7      0           +0.4   --        --      --                   Flat timing across the slices
+scan1       0481205    both         scan shift    --         --          --     --        --      --                   Scan shift simulation
+fourstate   2176fe3    kmb_top      four-state    --         --          --     --        --      --                   --
+freeze      383d854    both         coverage      --         --          --     --        --      --                   RTL freeze
+top-pre     2133608    kmb_top      sign-off      +60.9      0           +8.2   --        35      734.4 x 364.5 um     Closure
+so-cuts     69d9370    kmb_top      drc, routing  --         --          --     --        0       734.4 x 364.5 um     Closure
+release1    186908c    kmb_slice    sign-off      +38.0      0           +1.2   --        0       155.5 x 137.2 um     Release 1.0
+release1    186908c    kmb_top      sign-off      +60.9      0           +8.0   --        0       734.4 x 364.5 um     Release 1.0
+release1    186908c    kmb_top_eco  sign-off      +40.6      0           +8.0   --        0       734.4 x 364.5 um     ECO revision
+release1    186908c    both         flat timing   +50.4      0           +7.7   --        --      --                   Release 1.0
+release1    186908c    eco          flat timing   +50.4      0           +7.7   --        --      --                   ECO revision
+eco-sp0     befaf6d    kmb_top_eco  ECO route     +29.0      0           +7.7   --        0       734.4 x 364.5 um     ECO revision
+eco-sp1     befaf6d    kmb_top_eco  ECO route     +29.0      0           +7.7   --        0       734.4 x 364.5 um     ECO revision
+equiv-r1    e90c036    both         equivalence   --         --          --     --        --      --                   ECO revision
+fstate-r1   e90c036    both         four-state    --         --          --     --        --      --                   ECO revision
+unit1       1e5b3b5    units        unit bench    --         --          --     --        --      --                   --
+ir-bumps1   ae5040d    kmb_top      power, IR     --         --          --     --        --      734.4 x 364.5 um     --
+handoff-t1  b83d4ce    both         hand-off      +50.4      0           +7.7   --        --      --                   --
+bench-a2    7e4d8d0    both         mutants       --         --          --     --        --      --                   --
+release2    6b37a51    kmb_slice    sign-off      +38.0      0           +1.2   --        0       155.5 x 137.2 um     Release 1.0.1
+release2    6b37a51    kmb_top      sign-off      +60.9      0           +8.0   --        0       734.4 x 364.5 um     Release 1.0.1
+release2    6b37a51    kmb_top_eco  sign-off      +41.8      0           +8.0   --        0       734.4 x 364.5 um     Release 1.0.1
+release2    6b37a51    both         flat timing   +50.4      0           +7.7   --        --      --                   Release 1.0.1
+release2    6b37a51    eco          flat timing   +50.4      0           +7.7   --        --      --                   Release 1.0.1
+grid0       de2ca04    kmb_top      route         +50.4      0           +7.7   25        0       734.4 x 364.5 um     Release 1.1
+grid1       71f23d3    kmb_top      route         +74.3      0           -6.0   21        0       734.4 x 364.5 um     Release 1.1
+ir-grid1    71f23d3    kmb_top      power, IR     --         --          --     --        --      734.4 x 364.5 um     Release 1.1
+sta-grid1   71f23d3    kmb_top      timing        --         --          -12.8  --        --      734.4 x 364.5 um     Release 1.1
+grid2       71f23d3+   kmb_top      route         +63.2      0           +8.1   37        0       734.4 x 364.5 um     Release 1.1
+sta-grid2   71f23d3+   kmb_top      timing        --         --          -6.4   --        --      734.4 x 364.5 um     Release 1.1
+grid3       de2f97a    kmb_top      route         +59.2      0           +4.4   28        0       734.4 x 364.5 um     Release 1.1
+sta-grid3   de2f97a    kmb_top      slack         +68.2      0           +3.8   --        --      734.4 x 364.5 um     Release 1.1
+rel-try1    3058259    both tops    sign-off      --         --          --     --        --      734.4 x 364.5 um     Release 1.1
+gsim-grid3  fe7ed03    kmb_top      gatesim       --         --          --     --        --      --                   Release 1.1
+release3    fe7ed03    kmb_slice    sign-off      +38.0      0           +1.2   --        0       155.5 x 137.2 um     Release 1.1
+release3    fe7ed03    kmb_top      sign-off      +68.2      0           +3.8   --        0       734.4 x 364.5 um     Release 1.1
+release3    fe7ed03    kmb_top_eco  sign-off      +68.2      0           +3.8   --        0       734.4 x 364.5 um     Release 1.1
+release3    fe7ed03    both         flat timing   +50.7      0           +4.4   --        --      --                   Release 1.1
+release3    fe7ed03    eco          flat timing   +13.1      0           +4.4   --        --      --                   Release 1.1
+ir-rel3     b479dbb    kmb_top      power, IR     --         --          --     --        --      734.4 x 364.5 um     Release 1.1
+==========  =========  ===========  ============  =========  ==========  =====  ========  ======  ===================  ===============================
 
 The records are the Lane trial, First placement, First bench and mutant
 runs, First full pass, Flat timing across the slices, Scan shift simulation,
-RTL freeze, Closure, ECO revision, Release 1.0 and Release 1.0.1, each in this folder under
-its title. Run top-pre left out the checks that needed the bench, which was
+RTL freeze, Closure, ECO revision, Release 1.0, Release 1.0.1 and Release 1.1, each in this
+folder under its title. Commit 71f23d3+ is 71f23d3 with the input ports' hold margin at 30 ps,
+which was not committed. Run top-pre left out the checks that needed the bench, which was
 being changed; its 35 DRC faults are the V4 spacing faults of the Closure
 record, and its IR and power figures lacked the slices' own power. ``signoff.csv`` holds
 the figures that the sign-off command recorded on each level's last whole
@@ -74,3 +91,16 @@ views); its figures are the top's. Run bench-a2 is the sign-off command's
 bench and mutant checks of both levels with the hit-rate and row-cache checks
 (bench notes, Survivors of the mutant check): 28 of 30 and 18 of 20 mutants
 caught at each level.
+
+Runs grid0 to gsim-grid3 led to Release 1.1, whose record tells what each
+decided. Run grid0 rebuilt the layout of commit de2ca04 to read its global
+route before the mesh changed. Runs sta-grid1 and sta-grid2 are the sign-off
+command's timing checks, of which only the functional mode's hold at FF was
+read: the first lost processes to a shortage of memory and the second was
+stopped, so neither gives another figure. Run sta-grid3 is the slack check
+alone, and gsim-grid3 the netlist simulation alone with the bench of commit
+fe7ed03. Run ir-grid1 is five power and IR analyses side by side, of which
+the y-shifted and strap-fed VDD analyses ran out of memory. Run rel-try1 was
+a whole ``make signoff`` that was stopped when both tops had failed the
+netlist simulation. Run ir-rel3 is commit b479dbb's ``make ir-analyses`` on
+the routed base of run release3, with that run's slice report.
