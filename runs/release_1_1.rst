@@ -9,12 +9,12 @@ fe7ed03, with ``build/`` empty, followed by ``make handoff`` in the same
 clone. It rebuilt both levels and the ECO revision from their sources to GDS,
 ran the sign-off command whole on ``kmb_slice``, ``kmb_top`` and
 ``kmb_top_eco`` with ``--record``, ran every own check of both revisions, and
-after the two tops' sign-off the drop sums, the strap and cut currents and
-the four IR analyses. The sign-off took 2 hours 37 minutes and the hand-off
+after the two tops' sign-off the drop sums and the strap and cut currents;
+its four IR analyses were stopped and ran again (Supply drop). The sign-off took 2 hours 37 minutes and the hand-off
 3 minutes. A CI run of the same commit passed in 1,116 s beside run
 rel-try2, and one of commit b479dbb in 1,240 s, both with an empty home.
 
-Two attempts at the same commit came before it and were stopped: run
+Two attempts came before it and were stopped: run
 rel-try1 on commit 3058259 failed the netlist simulation (below) and was
 stopped once that was known, and run rel-try2, the first clone of fe7ed03, was
 stopped after its slice sign-off (SIGNOFF PASS) by a command that was meant
