@@ -6,8 +6,11 @@ TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)
 # $(1) log file
 run_synthesis = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
+# the layout tool's own settings, which the floorplan stores in the database for every later stage
+LAYOUT_SETTINGS := tools/layout_settings.tcl
+
 # $(1) script, $(2) log file
-run_layout = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+run_layout = LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
 # $(1) script, $(2) log file, $(3) threads; a timing session takes under a minute and is stopped after ten
 run_timing = timeout 600 laypnr -exit -no_splash -threads $(3) $(1) > $(2) 2>&1 || { grep -E '^(fail:|FLAT TIMING)' $(2) || tail -n 40 $(2); exit 1; }
