@@ -130,7 +130,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.inputs
 # placement, scan stitching and the placement checks
 $(BUILD)/%/4_place.inputs: $(BUILD)/%/3_pdn.odb FORCE
 	$(call stamp,$< $(call sdc_files,$*) flow/setup.tcl flow/place.tcl \
-	  flow/scan_stitch.tcl flow/checks.tcl flow/check_mode.tcl flow/$*.cfg.tcl tools/tools.mk $($*_MACRO_LIBS_SS),\
+	  flow/scan_common.tcl flow/scan_stitch.tcl flow/checks.tcl flow/check_mode.tcl flow/$*.cfg.tcl tools/tools.mk $($*_MACRO_LIBS_SS),\
 	  $(PNR_VERSION) $(PLATFORM_SUM) $(THREADS) $(DONT_USE))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.inputs
@@ -153,6 +153,7 @@ corner_env = CORNERS="SS FF" MACRO_LIBS_SS="$($*_MACRO_LIBS_SS)" MACRO_LIBS_FF="
 
 $(BUILD)/%/5_cts.inputs: $(BUILD)/%/4_place.odb FORCE
 	$(call stamp,$< $(call sdc_files,$*) flow/setup.tcl flow/checks.tcl flow/report.tcl flow/cts.tcl \
+	  flow/scan_common.tcl flow/scan_order.tcl \
 	  flow/$*.cfg.tcl tools/tools.mk $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_FF),$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS) $(DONT_USE))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.inputs
@@ -608,8 +609,8 @@ CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 kmb_slice_SCAN_NETLISTS = $(SLICE)/6_route.v
 kmb_top_SCAN_NETLISTS = $(TOP)/6_route.v $(SLICE)/6_route.v
-kmb_slice_SCAN_REPORTS = kmb_slice=$(SLICE)/4_place.chains.rpt
-kmb_top_SCAN_REPORTS = kmb_top=$(TOP)/4_place.chains.rpt kmb_slice=$(SLICE)/4_place.chains.rpt
+kmb_slice_SCAN_REPORTS = kmb_slice=$(SLICE)/5_cts.chains.rpt
+kmb_top_SCAN_REPORTS = kmb_top=$(TOP)/5_cts.chains.rpt kmb_slice=$(SLICE)/5_cts.chains.rpt
 kmb_slice_SCAN_SETTINGS = kmb_slice=flow/kmb_slice.cfg.tcl
 kmb_top_SCAN_SETTINGS = kmb_top=flow/kmb_top.cfg.tcl kmb_slice=flow/kmb_slice.cfg.tcl
 

@@ -81,6 +81,8 @@ foreach iterm $held_clock_pins {
   puts [format "memory clock %s from %s, %.1f um from %s" [get_full_name $pin] [$net getName] [microns $best] [$nearest getName]]
 }
 
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Port budgets count from the mean arrival once the tree stands, so the constraints are read again.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -4,6 +4,34 @@ proc captured { command } {
   return [sta::redirect_string_end]
 }
 
+# Hold buffers, and those among them whose output reaches a scan input through buffers alone
+proc hold_buffers {} {
+  set hold 0
+  set scan_links 0
+  foreach inst [[db_block] getInsts] {
+    if { ![string match hold* [$inst getName]] } { continue }
+    incr hold
+    set pending [list [[$inst findITerm Y] getNet]]
+    set found 0
+    while { [llength $pending] && !$found } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } { continue }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI" } {
+          set found 1
+          break
+        }
+        if { [string match BUF* $master] || [string match HB* $master] } { lappend pending [[$load findITerm Y] getNet] }
+      }
+    }
+    incr scan_links $found
+  }
+  return [list $hold $scan_links]
+}
+
 # slack at each corner, clock tree, cells and SLVT share
 proc write_stage_report { stage } {
   set report [open $::results/$stage.rpt w]
@@ -35,6 +63,9 @@ proc write_stage_report { stage } {
   }
   puts $report "cells $cells"
   puts $report "buffers $buffers"
+  lassign [hold_buffers] hold scan_links
+  puts $report "hold buffers $hold"
+  puts $report "hold buffers on scan-in links $scan_links"
   puts $report [format "slvt share %.3f" [expr { double($slvt) / $cells }]]
   puts $report [format "cell area %.1f um2" $area]
   close $report
