@@ -115,7 +115,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 # floorplan and scan swap
 $(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/1_synth.v FORCE
 	$(call stamp,$< $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $(call sdc_files,$*) flow/setup.tcl flow/floorplan.tcl \
-	  flow/scan_swap.tcl flow/$*.cfg.tcl tools/tools.mk,$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS))
+	  flow/scan_swap.tcl flow/$*.cfg.tcl tools/tools.mk $(LAYOUT_SETTINGS),$(PNR_VERSION) $(PLATFORM_SUM) $(THREADS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
 	$(flow_env) $(call run_layout,flow/floorplan.tcl,$(@D)/2_floorplan.log)
@@ -599,6 +599,21 @@ $(FLAT)/%.pass: FORCE
 	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(FLAT)/$*.rpt \
 	$(call run_timing,scripts/flat_timing.tcl,$(FLAT)/$*.log,$(FLAT_THREADS))
 	grep -x 'FLAT TIMING PASS' $(FLAT)/$*.log > $@
+
+# wire and buffer delay between each port of a revision's top and its register, at SS on the
+# flow's extraction, with the register's distance from its pin
+PORT_DELAYS := build/ports
+.PHONY: port-delays
+port-delays: $(PORT_DELAYS)/kmb_top.rpt $(if $(wildcard eco/eco.py),$(PORT_DELAYS)/kmb_top_eco.rpt)
+$(PORT_DELAYS)/kmb_top.rpt: $(TOP)/6_route.odb
+$(PORT_DELAYS)/kmb_top_eco.rpt: $(ECO)/6_route.odb
+$(PORT_DELAYS)/%.rpt: FORCE
+	@mkdir -p $(@D)
+	DB=$(BUILD)/$*/6_route.odb SPEF=$(BUILD)/$*/6_route.spef SDC=$(call sdc_file,$*,func) \
+	LIBS="$(LIB_SS) $(SRAM_LIB) $(SLICE)/kmb_slice_SS.lib" PORTS="vox_* km_* csr_*" REPORT=$@.new \
+	$(call run_timing,scripts/port_delays.tcl,$(PORT_DELAYS)/$*.log,$(FLAT_THREADS))
+	mv $@.new $@
+	sed -n '/^worst by port/,$$p' $@
 
 # scan shift simulation of the routed netlists, which are read as they are and never rebuilt from here
 SCAN_OUT ?= build/scan

@@ -4,6 +4,7 @@ read_physical
 read_libraries
 read_verilog $results/1_synth.v
 link_design $level
+source $::env(LAYOUT_SETTINGS)
 read_sdc $::env(SDC_FUNC)
 set_wire_values
 
@@ -54,6 +55,35 @@ proc area_of { insts } {
     set area [expr { $area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]] }]
   }
   return $area
+}
+
+# the register right behind each port, through buffers and inverters
+proc port_registers { patterns } {
+  set found {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      set net [[[db_block] findBTerm [get_full_name $port]] getNet]
+      if { $net eq "NULL" } { continue }
+      set input [expr { [get_property $port direction] eq "input" }]
+      set pending [list $net]
+      while { [llength $pending] } {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] == $input } { continue }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if { [string match DFF* $master] } {
+            lappend found $inst
+          } elseif { [string match BUF* $master] || [string match INV* $master] } {
+            lappend pending [[$inst findITerm [expr { $input ? "Y" : "A" }]] getNet]
+          }
+        }
+      }
+    }
+  }
+  if { ![llength $found] } { error "no register behind the ports $patterns" }
+  return [lsort -unique $found]
 }
 
 # The registers and clock gates of a region draw their logic after them.
@@ -201,14 +231,26 @@ if { $level eq "kmb_slice" } {
   set bank_bottom [snap [expr { $core_top - $output_bank_depth }] $row_height]
   make_region output_bank [list $column_left $bank_bottom $core_right $core_top] [members $output_bank {}]
 
+  # Each port's register stands behind its pin: the voxel interface's along the west edge of
+  # the band, the link's credit registers in the output bank, and the register port's at the
+  # mouth of the south channel, since the channel itself holds no rows.
+  make_region voxel_ports [list $core_left $band_bottom [expr { $core_left + $port_register_depth }] $band_top] \
+    [port_registers $voxel_ports]
+  set bank [lindex [[[db_block] findRegion output_bank] getGroups] 0]
+  foreach inst [port_registers $link_input_ports] { $bank addInst $inst }
+  set south_left [expr { [lindex $columns $south_channel] + $slice_width }]
+  set south_right [lindex $columns [expr { $south_channel + 1 }]]
+  set channel_middle [expr { ($south_left + $south_right) / 2 }]
+  make_region register_ports [list [expr { $channel_middle - $port_register_width / 2 }] $band_bottom \
+    [expr { $channel_middle + $port_register_width / 2 }] [expr { $band_bottom + $port_register_depth }]] \
+    [port_registers $register_ports]
+
   # The core reset leaves its synchronizer in the middle of the band, which halves its reach.
   set middle [expr { ($core_left + $core_right) / 2 }]
   set reset_box [list [expr { $middle - $reset_region_width / 2 }] $band_bottom [expr { $middle + $reset_region_width / 2 }] $band_top]
   make_region core_reset $reset_box [members $core_reset_sync {}]
 
   # ports
-  set south_left [expr { [lindex $columns $south_channel] + $slice_width }]
-  set south_right [lindex $columns [expr { $south_channel + 1 }]]
   set placed 0
   foreach { patterns region } [list \
     $west_pins [format "left:%.3f-%.3f" $band_bottom $band_top] \

@@ -11,6 +11,12 @@ set slice_halo_y 1.0
 set pll_size 60.0
 set output_bank {u_link.g_lane*.data_q* u_link.g_lane*.valid_q* u_link.done_q*}
 set output_bank_depth 10.0
+# port registers behind their pins
+set voxel_ports {vox_*}
+set link_input_ports {km_credit*}
+set register_ports {csr_*}
+set port_register_depth 10.0
+set port_register_width 40.0
 set core_reset_sync {u_core_reset_sync.* core_stretch_q* slice_reset_q*}
 set reset_region_width 20.0
 
