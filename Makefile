@@ -409,7 +409,7 @@ ci-checks: slice-place
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
 OWN_CHECKS := bump-points-check bump-check floorplan-checks slvt-check four-state four-state-base scan-shift \
-  flat-timing top-routed-equiv slice-routed-equiv unit-mutants
+  flat-timing top-routed-equiv slice-routed-equiv unit-mutants port-delays
 ECO_CHECKS := bump-check-eco eco-check eco-floorplan-check eco-flat-timing eco-scan-shift eco-equiv four-state-eco
 # These follow both tops' sign-off: the sums read their reports, and the four analyses, which
 # take about 6 GB each, run side by side once the sign-offs have left the memory.
@@ -437,6 +437,7 @@ signoff:
 
 floorplan-checks: slice-layout top-route
 	python3 scripts/check_floorplan.py $(SLICE)/4_place.def --settings flow/kmb_slice.cfg.tcl $(SLICE_LEF_ARGS)
+	python3 scripts/check_floorplan.py $(SLICE)/6_route.def --routed --settings flow/kmb_slice.cfg.tcl $(SLICE_LEF_ARGS)
 	python3 scripts/check_floorplan.py $(TOP)/6_route.def --settings flow/kmb_top.cfg.tcl $(SLICE_LEF_ARGS) \
 	  --lef $(SLICE)/kmb_slice.lef
 

@@ -899,6 +899,8 @@ def main():
     parser.add_argument("--lef", type=Path, action="append", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--revision", choices=("base", "eco"), default="base", help="pin plan of the top")
     parser.add_argument("--base", type=Path, help="the base's design, for the pin order of the revision")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed slice, whose utilization counts the tree and the repairs and is held at placement")
     args = parser.parse_args()
 
     report = Report()
@@ -917,7 +919,10 @@ def main():
             targets = TARGETS["kmb_top_eco"]
         print(f"check_floorplan: {design.design} from {args.def_file}")
         if design.design == "kmb_slice":
-            check_utilization(design, targets, settings, report)
+            if args.routed:
+                print("SKIP  utilization            held on the placed design, before the tree and the repairs")
+            else:
+                check_utilization(design, targets, settings, report)
             check_slice_pins(design, settings, report)
         else:
             check_outline(design, report)
