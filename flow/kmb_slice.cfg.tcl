@@ -76,7 +76,12 @@ set macro_clock_pin clk
 # 45 ps after the flops, which the view then gave as the slice's latest clock-tree path.
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_offset 3.0
+# Sign-off read the slack of paths from the input ports up to 13.9 ps below the global route's
+# estimate, among those within 15 ps of the least, and the least at 1.3 ps, so those paths get
+# 15 ps. Register paths lost up to 5.2 ps and scan-in links up to 6.2 ps (run corr1, release3's
+# layout).
 set hold_margin 10
+set port_hold_margin 15
 
 # routing
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15}

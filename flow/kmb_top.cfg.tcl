@@ -62,8 +62,9 @@ set m8_m9_cut_pitch 0.3
 # placement
 set port_buffer BUFx4_ASAP7_75t_L
 set max_fanout 24
-# Slew is repaired to 10% under its limit at the top, because its long routed wires added
-# up to 45 ps on nets that had been repaired exactly to it.
+# Slew is repaired to 10% under its limit at the top, because sign-off read the slew of nets
+# between registers up to 14 ps above the global route's estimate at the 99th percentile and
+# 58 ps at most, where the limit is about 320 ps (run corr2).
 set slew_margin 10
 set place_density 0.5
 set routing_layers M2-M7
@@ -79,16 +80,15 @@ set detached_clock_masters {}
 set macro_clock_pin core_clk
 set memory_clock_buffer BUFx4_ASAP7_75t_L
 set memory_clock_offset 3.0
+# Hold is repaired on the global route's estimate, so each margin covers the most that sign-off
+# read an endpoint's slack below that estimate, among the endpoints that the estimate put within
+# 15 ps of the least slack of their kind (run corr2, on the layouts of commit b7e7b4d). Scan-in
+# links lost 2.9 ps at the 99th percentile and sign-off's least was 6.7 ps, register paths lost
+# up to 11.7 ps, and paths from the input ports up to 23.4 ps, because they start at the
+# reference register of the port budgets, elsewhere in the tree.
 set hold_margin 10
-# Sign-off's extraction at the fast corner read the port hold paths 9 ps shorter than the
-# flow's, which left km_credit[4] 0.5 ps short at a 10 ps margin.
-set data_hold_margin 20
-# Paths from the input ports start at the reference register of the port budgets, elsewhere in
-# the tree. On scan_in[34], whose chain's first register sits on a gated leaf 60 ps later than the
-# reference, sign-off's extraction read the routed path 18.3 ps shorter than the flow's (4.1 ps
-# in the reference's clock, 5.9 ps in the port wire and buffer, 8.5 ps in the capture clock), and
-# the routed wires read it at least 18 ps shorter than the global route's estimate.
-set port_hold_margin 50
+set data_hold_margin 15
+set port_hold_margin 25
 
 # routing
 set layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

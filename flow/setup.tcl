@@ -67,16 +67,16 @@ proc macros {} {
 }
 
 # Scan-in paths keep the common hold margin. The data paths' larger margin would put a buffer
-# on nearly every link of the chains, whose neighbours sit on different leaves of the tree.
+# on links between leaves of the tree, where the error of the estimated clock wires does not
+# cancel.
 proc repair_hold {} {
   repair_timing -hold -hold_margin $::hold_margin
-  if { ![info exists ::data_hold_margin] || $::data_hold_margin <= $::hold_margin } {
-    return
+  if { [info exists ::data_hold_margin] && $::data_hold_margin > $::hold_margin } {
+    set scan_cells [get_lib_cells */SDFH*]
+    set_disable_timing -from CLK -to SI $scan_cells
+    repair_timing -hold -hold_margin $::data_hold_margin
+    unset_disable_timing -from CLK -to SI $scan_cells
   }
-  set scan_cells [get_lib_cells */SDFH*]
-  set_disable_timing -from CLK -to SI $scan_cells
-  repair_timing -hold -hold_margin $::data_hold_margin
-  unset_disable_timing -from CLK -to SI $scan_cells
   if { ![info exists ::port_hold_margin] } {
     return
   }
