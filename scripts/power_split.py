@@ -22,7 +22,7 @@ class Unreadable(Exception):
     pass
 
 
-def read_instances(path, blocks):
+def read_instances(path, blocks, run):
     """power in W by kind, from the sign-off's table of instance power"""
     by_kind = defaultdict(float)
     with open(path, newline="") as table:
@@ -40,8 +40,8 @@ def read_instances(path, blocks):
             except ValueError:
                 raise Unreadable(f"{path}:{number}: power '{row[5]}' is not a number") from None
             kind = kind_of(name, cell)
-            if kind == "blocks and memories" and cell in blocks:
-                total = blocks[cell]
+            if kind == "blocks and memories":
+                total += blocks.get((run, cell), blocks.get((None, cell), 0.0))
             by_kind[kind] += total
             rows += 1
     if not rows:
@@ -52,21 +52,23 @@ def read_instances(path, blocks):
 def main():
     parser = argparse.ArgumentParser(description="Split a level's sign-off power by cell kind and by group.")
     parser.add_argument("runs", nargs="+", metavar="RUN=FILE", help="a run's name and the sign-off's power/instances.tsv")
-    parser.add_argument("--block", action="append", default=[], metavar="CELL=MW",
-                        help="power of a hardened block's instance, in mW, where the table gives none")
+    parser.add_argument("--block", action="append", default=[], metavar="[RUN:]CELL=MW",
+                        help="power in mW that the sign-off adds to each instance of a block or memory, "
+                             "as its power.macro_mw or the block's own run states; for one run alone with RUN:")
     args = parser.parse_args()
 
     try:
         blocks = {}
         for argument in args.block:
-            cell, _, value = argument.partition("=")
-            blocks[cell] = float(value) / 1000.0
+            target, _, value = argument.partition("=")
+            run, _, cell = target.rpartition(":")
+            blocks[(run or None, cell)] = float(value) / 1000.0
         split = {}
         for argument in args.runs:
             run, _, path = argument.partition("=")
             if not path:
                 raise Unreadable(f"'{argument}' is not RUN=FILE")
-            split[run] = read_instances(path, blocks)
+            split[run] = read_instances(path, blocks, run)
     except (OSError, Unreadable, ValueError) as error:
         print(f"power_split: ERROR {error}")
         return 2
