@@ -790,3 +790,68 @@ $(ECO)/kmb_top.lef: $(ECO)/abstract.inputs
 	  $(call run_layout,flow/abstract.tcl,$(ECO)/abstract_$(corner).log);)
 
 $(ECO)/kmb_top_SS.lib $(ECO)/kmb_top_TT.lib $(ECO)/kmb_top_FF.lib: $(ECO)/kmb_top.lef
+
+# Correlation of the flow's post-route timing with sign-off's on the same routed databases.
+# Each level is timed in six views, from the flow's own (both corners in one session, the port
+# budgets' reference register chosen on the tree without wires, its extraction, libraries and
+# constraints) to sign-off's (its netlist, extraction, libraries and constraints as read, one
+# corner a session), with one input changed at each step: the reference chosen on the extracted
+# wires, one corner a session, sign-off's reference registers, its netlist and libraries, and its
+# extraction. CORRELATION_FLOW and CORRELATION_SIGNOFF may name another build, such as a baseline's.
+CORRELATION ?= build/correlation
+CORRELATION_FLOW ?= build/flow
+CORRELATION_SIGNOFF ?= build/signoff
+CORRELATION_THREADS ?= 4
+CORRELATION_LEVELS := kmb_slice kmb_top kmb_top_eco
+CORRELATION_VIEWS := flow wired corners reference libraries signoff
+correlation_design = $(if $(filter kmb_top_eco,$(1)),kmb_top,$(1))
+correlation_macros = $(if $(filter kmb_slice,$(1)),fakeram_*,kmb_slice)
+correlation_macro_libs = $(if $(filter kmb_slice,$(1)),$(SRAM_LIB),$(CORRELATION_FLOW)/kmb_slice/kmb_slice_$(2).lib)
+# sign-off's libraries of a level and corner, as its timing script for that corner reads them
+correlation_signoff_libs = $(shell sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' \
+  $(CORRELATION_SIGNOFF)/$(1)/timing/func/$(2)/sta.tcl 2>/dev/null | tr -d '"')
+correlation_name = $(1)$(if $(word 2,$(2)),,.$(2))
+correlation_space := $() $()
+correlation_comma := ,
+
+# $(1) level, $(2) view, $(3) corners, $(4) the inputs as variables
+define correlation_session
+	VIEW=$(2) LEVEL=$(1) DESIGN=$(call correlation_design,$(1)) CORNERS="$(3)" MACROS="$(call correlation_macros,$(1))" \
+	DUMP=$(CORRELATION)/$(1)/$(call correlation_name,$(2),$(3)).tsv $(4) \
+	$(call run_timing,scripts/correlate.tcl,$(CORRELATION)/$(1)/$(call correlation_name,$(2),$(3)).log,$(CORRELATION_THREADS))
+
+endef
+
+# $(1) level, $(2) corners: the flow's database, extraction, libraries and constraints
+correlation_flow = DATABASE=$(CORRELATION_FLOW)/$(1)/6_route.odb SPEF=$(CORRELATION_FLOW)/$(1)/6_route.spef \
+  SDC=$(call sdc_file,$(1),func) ALLOWED='*STA-1122*XOR2x*_ASAP7_75t_R* *STA-1122*XNOR2x*_ASAP7_75t_R*' \
+  $(foreach corner,$(2),LIBS_$(corner)="$(LIB_$(corner)) $(call correlation_macro_libs,$(1),$(corner))")
+# $(1) level, $(2) corner: sign-off's constraints as read, and its netlist and libraries
+correlation_constraints = SDC=$(CORRELATION_SIGNOFF)/$(1)/timing/func/$(2)/effective.sdc SDC_UNITS=ns
+correlation_netlist = NETLIST=$(CORRELATION_SIGNOFF)/$(1)/layout/final.v ALLOWED='{$(TIMING_LINK_NOTICE)}' \
+  LIBS_$(2)="$(call correlation_signoff_libs,$(1),$(2))"
+
+correlation_inputs_flow = $(call correlation_flow,$(1),$(2))
+correlation_inputs_wired = $(call correlation_flow,$(1),$(2)) PARASITICS_FIRST=1
+correlation_inputs_corners = $(call correlation_flow,$(1),$(2)) PARASITICS_FIRST=1
+correlation_inputs_reference = $(call correlation_flow,$(1),$(2)) $(call correlation_constraints,$(1),$(2))
+correlation_inputs_libraries = SPEF=$(CORRELATION_FLOW)/$(1)/6_route.spef $(call correlation_constraints,$(1),$(2)) \
+  $(call correlation_netlist,$(1),$(2))
+correlation_inputs_signoff = SPEF=$(CORRELATION_SIGNOFF)/$(1)/parasitics/$(2).spef $(call correlation_constraints,$(1),$(2)) \
+  $(call correlation_netlist,$(1),$(2))
+correlation_corners = $(if $(filter flow wired,$(1)),SS@FF,SS FF)
+
+.PHONY: correlation $(addprefix correlation-,$(CORRELATION_LEVELS))
+correlation: $(addprefix correlation-,$(CORRELATION_LEVELS))
+
+$(addprefix correlation-,$(CORRELATION_LEVELS)): correlation-%:
+	@rm -rf $(CORRELATION)/$* && mkdir -p $(CORRELATION)/$*
+	$(foreach view,$(CORRELATION_VIEWS),$(foreach corners,$(call correlation_corners,$(view)),\
+	  $(call correlation_session,$*,$(view),$(subst @, ,$(corners)),$(call correlation_inputs_$(view),$*,$(subst @, ,$(corners))))))
+	python3 scripts/correlate.py parasitics --flow $(CORRELATION_FLOW)/$*/6_route.spef \
+	  --signoff $(CORRELATION_SIGNOFF)/$*/parasitics/SS.spef --routes $(CORRELATION_FLOW)/$*/6_route.def \
+	  --out $(CORRELATION)/$*/parasitics.rpt > /dev/null
+	python3 scripts/correlate.py report $(foreach view,$(CORRELATION_VIEWS),--view $(view)=$(subst $(correlation_space),$(correlation_comma),$(strip $(foreach corners,\
+	  $(call correlation_corners,$(view)),$(CORRELATION)/$*/$(call correlation_name,$(view),$(subst @, ,$(corners))).tsv)))) \
+	  --record $(CORRELATION_SIGNOFF)/$*/report.json --out $(CORRELATION)/$*/timing.rpt > /dev/null
+	grep -h -x '[A-Z]* REPORT PASS' $(CORRELATION)/$*/parasitics.rpt $(CORRELATION)/$*/timing.rpt

@@ -122,9 +122,16 @@ try {
   }
 
   # The flow reads its constraints before the parasitics, so that the port budgets' reference
-  # register is chosen on the tree without wires, at every corner loaded. Constraints written
-  # by the timer are in ns and carry no set_units, so SDC_UNITS names their unit.
+  # register is chosen on the tree without wires, at every corner loaded. With PARASITICS_FIRST
+  # it is chosen on the extracted wires, and the parasitics are read again after the constraints,
+  # because the loads that these set do not reach the nets that were timed before. Constraints
+  # written by the timer are in ns and carry no set_units, so SDC_UNITS names their unit.
   set ::clock_tree_built 1
+  if { [info exists ::env(PARASITICS_FIRST)] && $::env(PARASITICS_FIRST) } {
+    foreach corner $corners {
+      run_checked "parasitics $corner" { read_spef -corner $corner $::env(SPEF) }
+    }
+  }
   if { [info exists ::env(SDC_UNITS)] } { set_cmd_units -time $::env(SDC_UNITS) }
   run_checked constraints { read_sdc $::env(SDC) }
   set_cmd_units -time ps -capacitance fF
