@@ -150,8 +150,16 @@ try {
       continue
     }
     if { [regexp {^\s+(\S+)$} $line -> name] } {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-      if { $net eq "" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
+      set net ""
+      if { [set pin [get_pins -quiet $name]] ne "" } {
+        if { [$pin net] ne "NULL" } { set net [$pin net] }
+      } elseif { [set port [get_ports -quiet $name]] ne "" } {
+        set net [get_nets -quiet -of_objects $port]
+      } else {
+        lappend unexplained $name
+        continue
+      }
+      if { $net ne "" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
         lappend unexplained $name
       }
       continue
