@@ -792,18 +792,20 @@ $(ECO)/kmb_top.lef: $(ECO)/abstract.inputs
 $(ECO)/kmb_top_SS.lib $(ECO)/kmb_top_TT.lib $(ECO)/kmb_top_FF.lib: $(ECO)/kmb_top.lef
 
 # Correlation of the flow's post-route timing with sign-off's on the same routed databases.
-# Each level is timed in six views, from the flow's own (both corners in one session, the port
-# budgets' reference register chosen on the tree without wires, its extraction, libraries and
-# constraints) to sign-off's (its netlist, extraction, libraries and constraints as read, one
-# corner a session), with one input changed at each step: the reference chosen on the extracted
-# wires, one corner a session, sign-off's reference registers, its netlist and libraries, and its
-# extraction. CORRELATION_FLOW and CORRELATION_SIGNOFF may name another build, such as a baseline's.
+# Each level is timed in seven views: the global route's estimate on the routed database, on
+# which the flow repairs hold, then the flow's own view at its end (both corners in one session,
+# the port budgets' reference register chosen on the tree without wires, its extraction,
+# libraries and constraints), and from there to sign-off's (its netlist, extraction, libraries
+# and constraints as read, one corner a session) with one input changed at each step: the
+# reference chosen on the extracted wires, one corner a session, sign-off's reference registers,
+# its netlist and libraries, and its extraction. CORRELATION_FLOW and CORRELATION_SIGNOFF may
+# name another build, such as a baseline's.
 CORRELATION ?= build/correlation
 CORRELATION_FLOW ?= build/flow
 CORRELATION_SIGNOFF ?= build/signoff
 CORRELATION_THREADS ?= 4
 CORRELATION_LEVELS := kmb_slice kmb_top kmb_top_eco
-CORRELATION_VIEWS := flow wired corners reference libraries signoff
+CORRELATION_VIEWS := estimate flow wired corners reference libraries signoff
 correlation_design = $(if $(filter kmb_top_eco,$(1)),kmb_top,$(1))
 correlation_macros = $(if $(filter kmb_slice,$(1)),fakeram_*,kmb_slice)
 correlation_macro_libs = $(if $(filter kmb_slice,$(1)),$(SRAM_LIB),$(CORRELATION_FLOW)/kmb_slice/kmb_slice_$(2).lib)
@@ -831,6 +833,7 @@ correlation_constraints = SDC=$(CORRELATION_SIGNOFF)/$(1)/timing/func/$(2)/effec
 correlation_netlist = NETLIST=$(CORRELATION_SIGNOFF)/$(1)/layout/final.v ALLOWED='{$(TIMING_LINK_NOTICE)}' \
   LIBS_$(2)="$(call correlation_signoff_libs,$(1),$(2))"
 
+correlation_inputs_estimate = $(call correlation_flow,$(1),$(2)) ESTIMATE=1 SETTINGS=flow/$(call correlation_design,$(1)).cfg.tcl
 correlation_inputs_flow = $(call correlation_flow,$(1),$(2))
 correlation_inputs_wired = $(call correlation_flow,$(1),$(2)) PARASITICS_FIRST=1
 correlation_inputs_corners = $(call correlation_flow,$(1),$(2)) PARASITICS_FIRST=1
@@ -839,7 +842,7 @@ correlation_inputs_libraries = SPEF=$(CORRELATION_FLOW)/$(1)/6_route.spef $(call
   $(call correlation_netlist,$(1),$(2))
 correlation_inputs_signoff = SPEF=$(CORRELATION_SIGNOFF)/$(1)/parasitics/$(2).spef $(call correlation_constraints,$(1),$(2)) \
   $(call correlation_netlist,$(1),$(2))
-correlation_corners = $(if $(filter flow wired,$(1)),SS@FF,SS FF)
+correlation_corners = $(if $(filter estimate flow wired,$(1)),SS@FF,SS FF)
 
 .PHONY: correlation $(addprefix correlation-,$(CORRELATION_LEVELS))
 correlation: $(addprefix correlation-,$(CORRELATION_LEVELS))
@@ -853,5 +856,5 @@ $(addprefix correlation-,$(CORRELATION_LEVELS)): correlation-%:
 	  --out $(CORRELATION)/$*/parasitics.rpt > /dev/null
 	python3 scripts/correlate.py report $(foreach view,$(CORRELATION_VIEWS),--view $(view)=$(subst $(correlation_space),$(correlation_comma),$(strip $(foreach corners,\
 	  $(call correlation_corners,$(view)),$(CORRELATION)/$*/$(call correlation_name,$(view),$(subst @, ,$(corners))).tsv)))) \
-	  --record $(CORRELATION_SIGNOFF)/$*/report.json --out $(CORRELATION)/$*/timing.rpt > /dev/null
+	  --compare flow --compare estimate --record $(CORRELATION_SIGNOFF)/$*/report.json --out $(CORRELATION)/$*/timing.rpt > /dev/null
 	grep -h -x '[A-Z]* REPORT PASS' $(CORRELATION)/$*/parasitics.rpt $(CORRELATION)/$*/timing.rpt

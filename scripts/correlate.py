@@ -228,7 +228,7 @@ def report(arguments):
             raise Failure(f"view {view.name} has clocks {view.clocks}, the flow's {flow.clocks}")
     record = recorded(Path(arguments.record))
 
-    lines = [f"correlation of {flow.level}: {flow.name} against {signoff.name}", ""]
+    lines = [f"correlation of {flow.level}: {', '.join(view.name for view in views)}", ""]
     lines.append("Differences are the flow's figure minus sign-off's, in ps. Worst is the side on which the")
     lines.append("flow is optimistic: the highest slack differences and the lowest slew differences, and")
     lines.append("worst 1% is the percentile at which the flow's optimism begins for the last 1% of them.")
@@ -257,12 +257,27 @@ def report(arguments):
             lines.append(f"  {name:14s} {label}: {text}" + (f" ({count} times)" if count > 1 else ""))
         lines.append("")
 
-    tables = metrics(flow, signoff)
-    lines += format_table(tables, f"{flow.name} minus {signoff.name}")
-    lines.append("")
+    compared = arguments.compare or [flow.name]
+    names = [view.name for view in views]
+    for name in compared:
+        if name not in names[:-1]:
+            raise Failure(f"--compare {name}: no such view before sign-off's")
+    for name in compared:
+        first = views[names.index(name)]
+        tables = metrics(first, signoff)
+        lines += format_table(tables, f"{first.name} minus {signoff.name}")
+        lines.append("")
+        lines.append(f"largest differences of {first.name} minus {signoff.name}")
+        for metric in ("setup", "hold", "slew"):
+            pairs = tables[metric][1]
+            high = metric != "slew"
+            ordered = sorted(pairs.items(), key=lambda item: item[1][0] - item[1][1], reverse=high)
+            for key, (value, other, kind) in ordered[: arguments.show]:
+                lines.append(f"  {metric:6s} {value - other:+8.2f}  {value:9.2f} {other:9.2f}  {CLASS_NAMES[kind]:22s} {key}")
+        lines.append("")
 
     if len(views) > 2:
-        lines.append("steps from the flow's view to sign-off's, each the mean and worst 1% of the step alone")
+        lines.append("steps from the first view to sign-off's, each the mean and worst 1% of the step alone")
         lines.append("")
         header = f"{'step':28s} {'metric':6s} " + " ".join(f"{name[:16]:>16s}" for name in CLASSES)
         lines += [header, "-" * len(header)]
@@ -274,14 +289,6 @@ def report(arguments):
                 lines.append(f"{before.name + ' to ' + after.name:28s} {metric:6s} {cells}")
         lines.append("")
 
-    lines.append("largest differences of each metric")
-    for metric in ("setup", "hold", "slew"):
-        pairs = tables[metric][1]
-        high = metric != "slew"
-        ordered = sorted(pairs.items(), key=lambda item: item[1][0] - item[1][1], reverse=high)
-        for key, (first, second, kind) in ordered[: arguments.show]:
-            lines.append(f"  {metric:6s} {first - second:+8.2f}  {first:9.2f} {second:9.2f}  {CLASS_NAMES[kind]:22s} {key}")
-    lines.append("")
     lines.append("CORRELATION REPORT PASS")
 
     text = "\n".join(lines) + "\n"
@@ -463,6 +470,7 @@ def main():
     command.add_argument("--view", action="append", required=True,
                          help="NAME=DUMP[,DUMP]: the flow's view first, sign-off's last, steps between")
     command.add_argument("--record", required=True, help="sign-off's report.json, with its worst slacks")
+    command.add_argument("--compare", action="append", help="a view tabled against sign-off's; default the first")
     command.add_argument("--show", type=int, default=10, help="largest differences listed of each metric")
     command.add_argument("--out")
     command = commands.add_parser("parasitics", help="compare the flow's SPEF with sign-off's net by net")

@@ -89,8 +89,14 @@ proc endpoints { side corner } {
 try {
   puts "correlation dump of $level, view $view, corners $corners"
 
-  # inputs
-  set inputs [list $::env(SPEF) $::env(SDC)]
+  # inputs; ESTIMATE times the global route's estimate of the wires in place of an extraction
+  set estimate [expr { [info exists ::env(ESTIMATE)] && $::env(ESTIMATE) }]
+  set inputs [list $::env(SDC)]
+  if { $estimate } {
+    lappend inputs $::env(PLATFORM_DIR)/setRC.tcl $::env(SETTINGS)
+  } else {
+    lappend inputs $::env(SPEF)
+  }
   if { [info exists ::env(DATABASE)] } {
     lappend inputs $::env(DATABASE)
   } else {
@@ -136,8 +142,15 @@ try {
   run_checked constraints { read_sdc $::env(SDC) }
   set_cmd_units -time ps -capacitance fF
   set_propagated_clock [all_clocks]
-  foreach corner $corners {
-    run_checked "parasitics $corner" { read_spef -corner $corner $::env(SPEF) }
+  if { $estimate } {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::env(SETTINGS)
+    set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+    run_checked "estimated parasitics" { estimate_parasitics -global_routing }
+  } else {
+    foreach corner $corners {
+      run_checked "parasitics $corner" { read_spef -corner $corner $::env(SPEF) }
+    }
   }
 
   # A driver without parasitics is accepted only where its net has no other pin.

@@ -229,3 +229,22 @@ def test_parasitics_nets_that_do_not_join_fail(tmp_path):
     good = SPEF.format(first=0.003, first_resistance=20.0, second_resistance=26.0)
     code, output = parasitics(tmp_path, good, good.replace("*2 n_b", "*2 n_d"))
     assert code == 1 and "SPEF nets do not join" in output, output
+
+
+def test_steps_and_second_comparison(tmp_path):
+    pair, record = views(tmp_path)
+    middle = dump(tmp_path / "middle.tsv", "middle", "SS FF", setup=[50, 60, 70, 78, 90, 100], hold=[10, 12, 14, 12, 18, 20],
+                  slew=[30, 31, 32, 33, 34, 35])
+    code, output = run("report", "--view", pair[0], "--view", f"middle={middle}", "--view", pair[1],
+                       "--compare", "flow", "--compare", "middle", "--record", record)
+    assert code == 0, output
+    assert "flow minus signoff" in output and "middle minus signoff" in output
+    # the input port's hold: 16 in the flow, 12 in the middle view and 10 at sign-off
+    assert re.search(r"^flow to middle\s+hold\s+(\S+\s+){4}4\.00\s+4\.00\s", output, re.M), output
+    assert re.search(r"^middle to signoff\s+hold\s+(\S+\s+){4}2\.00\s+2\.00\s", output, re.M), output
+
+
+def test_comparison_with_an_unknown_view_fails(tmp_path):
+    pair, record = views(tmp_path)
+    code, output = run("report", "--view", pair[0], "--view", pair[1], "--compare", "estimate", "--record", record)
+    assert code == 1 and "--compare estimate: no such view" in output, output
