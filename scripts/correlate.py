@@ -229,9 +229,9 @@ def report(arguments):
     record = recorded(Path(arguments.record))
 
     lines = [f"correlation of {flow.level}: {', '.join(view.name for view in views)}", ""]
-    lines.append("Differences are the flow's figure minus sign-off's, in ps. Worst is the side on which the")
-    lines.append("flow is optimistic: the highest slack differences and the lowest slew differences, and")
-    lines.append("worst 1% is the percentile at which the flow's optimism begins for the last 1% of them.")
+    lines.append("Differences are a view's figure minus the next one's or sign-off's, in ps. Worst is the")
+    lines.append("side on which the first is optimistic: the highest slack differences and the lowest slew")
+    lines.append("differences. Worst 1% is the percentile beyond which the last 1% of them lie.")
     lines.append("")
 
     lines.append(f"{'view':14s} {'check':6s} {'worst':>9s}  endpoint (startpoint)")
@@ -299,7 +299,7 @@ def report(arguments):
 
 
 def read_spef(path):
-    """{net: (total capacitance fF, summed resistance ohm)} of a SPEF file."""
+    """{net: [total capacitance fF, summed resistance ohm, connections]} of a SPEF file."""
     if not path.is_file():
         raise Failure(f"missing file {path}")
     names = {}
@@ -326,7 +326,7 @@ def read_spef(path):
                 if capacitance_scale is None or resistance_scale is None:
                     raise Failure(f"{where}: a net before the units")
                 name = names.get(words[1], words[1])
-                current = [number(words[2], where) * capacitance_scale, 0.0]
+                current = [number(words[2], where) * capacitance_scale, 0.0, 0]
                 nets[name] = current
                 section = "net"
             elif head in ("*CONN", "*CAP", "*RES"):
@@ -338,6 +338,8 @@ def read_spef(path):
                 names[head] = words[1]
             elif section == "*RES" and len(words) == 4:
                 current[1] += number(words[3], where) * resistance_scale
+            elif section == "*CONN" and head in ("*P", "*I"):
+                current[2] += 1
             elif section in ("*CONN", "*CAP", "other", "header"):
                 continue
             else:
@@ -416,10 +418,20 @@ def least_squares(rows, targets):
 def parasitics(arguments):
     flow = read_spef(Path(arguments.flow))
     signoff = read_spef(Path(arguments.signoff))
+
+    # One extraction writes nets that connect nothing but a port or a pin, such as unread
+    # inputs, and the other leaves them out; they are set aside and counted.
+    alone = sorted(net for net in set(flow) ^ set(signoff) if (flow.get(net) or signoff.get(net))[2] <= 1)
+    for net in alone:
+        flow.pop(net, None)
+        signoff.pop(net, None)
     pairs = joined({net: (values, None) for net, values in flow.items()},
                    {net: (values, None) for net, values in signoff.items()}, "SPEF nets")
     routes = read_routes(Path(arguments.routes))
     lines = [f"parasitics: {arguments.flow} against {arguments.signoff}, {len(pairs)} nets", ""]
+    if alone:
+        lines += [f"set aside: {len(alone)} nets of one file alone that connect one port or pin, such as "
+                  f"{', '.join(alone[:3])}", ""]
     flow_capacitance = sum(values[0][0] for values in pairs.values())
     signoff_capacitance = sum(values[1][0] for values in pairs.values())
     flow_resistance = sum(values[0][1] for values in pairs.values())
@@ -444,12 +456,13 @@ def parasitics(arguments):
     names = [net for net in pairs if net in routes]
     if len(names) < len(pairs) * 0.9:
         raise Failure(f"only {len(names)} of {len(pairs)} nets are found in {arguments.routes}")
-    for label, index, columns, unit in (("capacitance", 0, layers, "fF/um"), ("resistance", 1, layers + cuts, "ohm")):
+    for label, index, columns, unit in (("capacitance", 0, layers, "fF a um of wire"),
+                                        ("resistance", 1, layers + cuts, "ohm a um of wire, ohm a via")):
         kept = [column for column in columns if sum(routes[net].get(column, 0) for net in names) > 0]
         rows = [[routes[net].get(column, 0) for column in kept] for net in names]
         flow_fit = least_squares(rows, [pairs[net][0][index] for net in names])
         signoff_fit = least_squares(rows, [pairs[net][1][index] for net in names])
-        lines.append(f"{label} fitted by layer ({unit} of wire, ohm a via)")
+        lines.append(f"{label} fitted by layer ({unit})")
         lines.append(f"  {'layer':6s} {'amount':>12s} {'flow':>10s} {'sign-off':>10s} {'difference':>11s}")
         for column, flow_value, signoff_value in zip(kept, flow_fit, signoff_fit):
             amount = sum(routes[net].get(column, 0) for net in names)

@@ -248,3 +248,10 @@ def test_comparison_with_an_unknown_view_fails(tmp_path):
     pair, record = views(tmp_path)
     code, output = run("report", "--view", pair[0], "--view", pair[1], "--compare", "estimate", "--record", record)
     assert code == 1 and "--compare estimate: no such view" in output, output
+
+
+def test_parasitics_net_of_one_port_alone_is_set_aside(tmp_path):
+    good = SPEF.format(first=0.003, first_resistance=20.0, second_resistance=26.0)
+    unread = good.replace("*3 n_c\n", "*3 n_c\n*4 unread_in\n") + "\n*D_NET *4 0.0001\n*CONN\n*P *4 I\n*END\n"
+    code, output = parasitics(tmp_path, unread, good)
+    assert code == 0 and "set aside: 1 nets of one file alone" in output and "unread_in" in output, output
