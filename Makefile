@@ -806,6 +806,8 @@ CORRELATION_SIGNOFF ?= build/signoff
 CORRELATION_THREADS ?= 4
 CORRELATION_LEVELS := kmb_slice kmb_top kmb_top_eco
 CORRELATION_VIEWS := estimate flow wired corners reference libraries signoff
+# The revision's database comes from a session that read DEF and routed no global route, so it has no estimate.
+correlation_views = $(if $(filter kmb_top_eco,$(1)),$(filter-out estimate,$(CORRELATION_VIEWS)),$(CORRELATION_VIEWS))
 correlation_design = $(if $(filter kmb_top_eco,$(1)),kmb_top,$(1))
 correlation_macros = $(if $(filter kmb_slice,$(1)),fakeram_*,kmb_slice)
 correlation_macro_libs = $(if $(filter kmb_slice,$(1)),$(SRAM_LIB),$(CORRELATION_FLOW)/kmb_slice/kmb_slice_$(2).lib)
@@ -849,12 +851,12 @@ correlation: $(addprefix correlation-,$(CORRELATION_LEVELS))
 
 $(addprefix correlation-,$(CORRELATION_LEVELS)): correlation-%:
 	@rm -rf $(CORRELATION)/$* && mkdir -p $(CORRELATION)/$*
-	$(foreach view,$(CORRELATION_VIEWS),$(foreach corners,$(call correlation_corners,$(view)),\
+	$(foreach view,$(call correlation_views,$*),$(foreach corners,$(call correlation_corners,$(view)),\
 	  $(call correlation_session,$*,$(view),$(subst @, ,$(corners)),$(call correlation_inputs_$(view),$*,$(subst @, ,$(corners))))))
 	python3 scripts/correlate.py parasitics --flow $(CORRELATION_FLOW)/$*/6_route.spef \
 	  --signoff $(CORRELATION_SIGNOFF)/$*/parasitics/SS.spef --routes $(CORRELATION_FLOW)/$*/6_route.def \
 	  --out $(CORRELATION)/$*/parasitics.rpt > /dev/null
-	python3 scripts/correlate.py report $(foreach view,$(CORRELATION_VIEWS),--view $(view)=$(subst $(correlation_space),$(correlation_comma),$(strip $(foreach corners,\
+	python3 scripts/correlate.py report $(foreach view,$(call correlation_views,$*),--view $(view)=$(subst $(correlation_space),$(correlation_comma),$(strip $(foreach corners,\
 	  $(call correlation_corners,$(view)),$(CORRELATION)/$*/$(call correlation_name,$(view),$(subst @, ,$(corners))).tsv)))) \
-	  --compare flow --compare estimate --record $(CORRELATION_SIGNOFF)/$*/report.json --out $(CORRELATION)/$*/timing.rpt > /dev/null
+	  $(addprefix --compare ,flow $(filter estimate,$(call correlation_views,$*))) --record $(CORRELATION_SIGNOFF)/$*/report.json --out $(CORRELATION)/$*/timing.rpt > /dev/null
 	grep -h -x '[A-Z]* REPORT PASS' $(CORRELATION)/$*/parasitics.rpt $(CORRELATION)/$*/timing.rpt
