@@ -45,6 +45,7 @@ proc run_checked { label command } {
       if { [string match $pattern $line] } {
         set excused 1
         dict lappend ::notices $label $line
+        break
       }
     }
     if { !$excused } { fail "$label: $line" }
