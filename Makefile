@@ -791,22 +791,15 @@ $(ECO)/kmb_top.lef: $(ECO)/abstract.inputs
 
 $(ECO)/kmb_top_SS.lib $(ECO)/kmb_top_TT.lib $(ECO)/kmb_top_FF.lib: $(ECO)/kmb_top.lef
 
-# Correlation of the flow's post-route timing with sign-off's on the same routed databases.
-# Each level is timed in seven views: the global route's estimate on the routed database, on
-# which the flow repairs hold, then the flow's own view at its end (both corners in one session,
-# the port budgets' reference register chosen on the tree without wires, its extraction,
-# libraries and constraints), and from there to sign-off's (its netlist, extraction, libraries
-# and constraints as read, one corner a session) with one input changed at each step: the
-# reference chosen on the extracted wires, one corner a session, sign-off's reference registers,
-# its netlist and libraries, and its extraction. CORRELATION_FLOW and CORRELATION_SIGNOFF may
-# name another build, such as a baseline's.
+# flow timing against sign-off's, by view
 CORRELATION ?= build/correlation
 CORRELATION_FLOW ?= build/flow
 CORRELATION_SIGNOFF ?= build/signoff
 CORRELATION_THREADS ?= 4
 CORRELATION_LEVELS := kmb_slice kmb_top kmb_top_eco
 CORRELATION_VIEWS := estimate flow wired corners reference libraries signoff
-# The revision's database comes from a session that read DEF and routed no global route, so it has no estimate.
+# The revision's database comes from a session that read DEF and routed no global route,
+# so it has no estimate.
 correlation_views = $(if $(filter kmb_top_eco,$(1)),$(filter-out estimate,$(CORRELATION_VIEWS)),$(CORRELATION_VIEWS))
 correlation_design = $(if $(filter kmb_top_eco,$(1)),kmb_top,$(1))
 correlation_macros = $(if $(filter kmb_slice,$(1)),fakeram_*,kmb_slice)
