@@ -234,11 +234,22 @@ $(TOP)/kmb_top_SS.lib $(TOP)/kmb_top_TT.lib $(TOP)/kmb_top_FF.lib: $(TOP)/kmb_to
 
 # Hand-off views of each revision, in a folder of its own: the routed database and its DEF, the
 # merged GDS, the netlists with and without the physical-only cells, SPEF by corner, Liberty by
-# corner, the LEF and the mode constraints. The top's GDS holds the slices' layout. The kit's
-# extraction rules have one corner, so the three SPEF files hold the same extraction.
+# corner, the LEF and the constraints by corner and mode. The top's GDS holds the slices' layout.
+# The SPEF is the sign-off run's own extraction of each corner (build/signoff/NAME/parasitics),
+# so the hand-off follows make signoff. The kit's extraction rules have one corner, so the three
+# SPEF files hold the same extraction.
 # The manifest's commit is marked when a source differs from it. runs/ is left out of that
 # comparison, because a sign-off run itself writes the record and the pictures there.
 HANDOFF := build/handoff
+SIGNOFF_OUT := build/signoff
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+
+# $(1) files of a sign-off run, $(2) the routed DEF that the run must be newer than
+signoff_files = for file in $(1); do \
+  test -s $$file || { echo "$$file is missing: run the sign-off first (make signoff)"; exit 1; }; \
+  test $$file -nt $(2) || { echo "$$file is older than $(2): run the sign-off again"; exit 1; }; \
+  done
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs' || echo ' with uncommitted changes')
 
 $(BUILD)/%/handoff.inputs: $(BUILD)/%/6_route.odb FORCE
@@ -250,48 +261,56 @@ $(BUILD)/%/handoff.v: $(BUILD)/%/handoff.inputs
 	MACRO_LIBS="$($*_MACRO_LIBS_SS)" PHYSICAL_NETLIST=$(@D)/handoff.phys.v LOGICAL_NETLIST=$@ \
 	$(call run_layout,flow/netlist.tcl,$(@D)/handoff.log)
 
-# The mode constraints are written by the timer after the project's are applied to the routed
-# design and its parasitics at every corner, so that each port delay names its reference pin and
-# nothing is sourced. Stems are the constraints' names and modes (kmb_top_eco.func).
+# The constraints are written by the timer after the project's are applied to the routed design
+# with the sign-off's parasitics, so that each port delay names its reference pin and nothing is
+# sourced. Each file is written in a session of one corner, as the sign-off times one, because
+# the register nearest the mean clock arrival differs between corners. A level's folder holds
+# LEVEL_SS.func.sdc, LEVEL_TT.func.sdc and LEVEL_FF.func.sdc, and the same for shift: each is read
+# with the Liberty and SPEF of the corner in its name, and only there. Stems are the constraints'
+# names, modes and corners (kmb_top_eco.func.SS).
 HANDOFF_SDC = $(HANDOFF)/sdc
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 2
 handoff_design = $(word 1,$(subst ., ,$(1)))
 handoff_mode = $(word 2,$(subst ., ,$(1)))
+handoff_corner = $(word 3,$(subst ., ,$(1)))
 handoff_settings = $(if $(filter kmb_top_eco,$(1)),kmb_top,$(1))
+handoff_stems = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner)))
 
-$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_slice.$(mode).inputs): $(SLICE)/6_route.odb
-$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_top.$(mode).inputs): $(TOP)/6_route.odb
-$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_top_eco.$(mode).inputs): $(ECO)/6_route.odb
+$(foreach stem,$(call handoff_stems,kmb_slice),$(HANDOFF_SDC)/$(stem).inputs): $(SLICE)/6_route.odb
+$(foreach stem,$(call handoff_stems,kmb_top),$(HANDOFF_SDC)/$(stem).inputs): $(TOP)/6_route.odb
+$(foreach stem,$(call handoff_stems,kmb_top_eco),$(HANDOFF_SDC)/$(stem).inputs): $(ECO)/6_route.odb
 
 $(HANDOFF_SDC)/%.inputs: FORCE
-	$(call stamp,$(addprefix $(BUILD)/$(call handoff_design,$*)/,6_route.odb 6_route.spef) $(sort $(wildcard $(SDC_DIR)/*.sdc)) \
-	  $(SDC_HELPERS)/sdc.tcl flow/setup.tcl flow/checks.tcl flow/handoff_sdc.tcl \
+	@$(call signoff_files,$(call signoff_spef,$(call handoff_design,$*),$(call handoff_corner,$*)),$(BUILD)/$(call handoff_design,$*)/6_route.def)
+	$(call stamp,$(BUILD)/$(call handoff_design,$*)/6_route.odb $(call signoff_spef,$(call handoff_design,$*),$(call handoff_corner,$*)) \
+	  $(sort $(wildcard $(SDC_DIR)/*.sdc)) $(SDC_HELPERS)/sdc.tcl flow/setup.tcl flow/checks.tcl flow/handoff_sdc.tcl \
 	  flow/$(call handoff_settings,$(call handoff_design,$*)).cfg.tcl tools/tools.mk \
-	  $(foreach corner,$(HANDOFF_CORNERS),$($(call handoff_design,$*)_MACRO_LIBS_$(corner))),\
-	  $(PNR_VERSION) $(PLATFORM_SUM) $(HANDOFF_CORNERS))
+	  $($(call handoff_design,$*)_MACRO_LIBS_$(call handoff_corner,$*)),\
+	  $(PNR_VERSION) $(PLATFORM_SUM) $(call handoff_corner,$*))
 
 $(HANDOFF_SDC)/%.sdc: $(HANDOFF_SDC)/%.inputs
 	LEVEL=$(call handoff_settings,$(call handoff_design,$*)) RESULTS_DIR=$(BUILD)/$(call handoff_design,$*) FLOW_DIR=flow \
-	CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),MACRO_LIBS_$(corner)="$($(call handoff_design,$*)_MACRO_LIBS_$(corner))") \
+	CORNER=$(call handoff_corner,$*) MACRO_LIBS="$($(call handoff_design,$*)_MACRO_LIBS_$(call handoff_corner,$*))" \
+	SPEF=$(call signoff_spef,$(call handoff_design,$*),$(call handoff_corner,$*)) \
 	MODE=$(call handoff_mode,$*) SDC=$(call sdc_file,$(call handoff_design,$*),$(call handoff_mode,$*)) HANDOFF_SDC=$@ \
 	$(call run_timing,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$*.log,$(HANDOFF_THREADS))
 
-handoff_sdc_files = $(foreach design,$(1),$(foreach mode,func shift,$(HANDOFF_SDC)/$(design).$(mode).sdc))
+handoff_sdc_files = $(foreach design,$(1),$(foreach stem,$(call handoff_stems,$(design)),$(HANDOFF_SDC)/$(stem).sdc))
 
-# $(1) revision, $(2) level, $(3) its build folder, $(4) the name of its constraints
+# $(1) revision, $(2) level, $(3) its build folder, $(4) the name of its constraints and sign-off run
 define handoff_level
+	@$(call signoff_files,$(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(4),$(corner))),$(3)/6_route.def)
 	mkdir -p $(HANDOFF)/$(1)/$(2)
 	cp $(3)/6_route.odb $(HANDOFF)/$(1)/$(2)/$(2).odb
 	cp $(3)/6_route.def $(HANDOFF)/$(1)/$(2)/$(2).def
 	cp $(3)/6_route.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	cp $(3)/handoff.v $(HANDOFF)/$(1)/$(2)/$(2).v
 	cp $(3)/handoff.phys.v $(HANDOFF)/$(1)/$(2)/$(2).physical.v
-	$(foreach corner,SS TT FF,cp $(3)/6_route.spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff_spef,$(4),$(corner)) $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef
 	cp $(3)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib
-	)cp $(3)/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
-	cp $(HANDOFF_SDC)/$(4).func.sdc $(HANDOFF)/$(1)/$(2)/$(2).func.sdc
-	cp $(HANDOFF_SDC)/$(4).shift.sdc $(HANDOFF)/$(1)/$(2)/$(2).shift.sdc
+	$(foreach mode,func shift,cp $(HANDOFF_SDC)/$(4).$(mode).$(corner).sdc $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).$(mode).sdc
+	))cp $(3)/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
 
 endef
 
@@ -317,12 +336,14 @@ handoff-eco: eco $(ECO)/kmb_top.lef $(SLICE)/handoff.v $(ECO)/handoff.v $(call h
 	cat $(HANDOFF)/eco/MANIFEST
 
 # Each revision's folder as the chip reads it: the kit's cells and the memories from the platform,
-# the folder's netlist, SPEF, SDC and, at the top, the slice's Liberty, one corner a session. The
+# the folder's netlist and the SPEF and SDC of the corner, and at the top the slice's Liberty of
+# the corner, one corner a session. The
 # functional mode's worst setup at SS and hold at FF must lie within the sign-off record's
 # tolerance (2% of the core period) of the recorded figures of each level.
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_REVISIONS ?= base $(if $(wildcard eco/eco.py),eco)
 HANDOFF_TOLERANCE := 23.5
+HANDOFF_RECORD ?= runs/signoff.csv
 handoff_runs = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,kmb_slice kmb_top,\
   $(foreach mode,func shift,$(foreach corner,SS FF,$(revision).$(level).$(mode).$(corner)))))
 handoff_run_part = $(word $(2),$(subst ., ,$(1)))
@@ -339,7 +360,8 @@ $(HANDOFF_CHECK)/%.pass: FORCE
 	rm -f $@
 	FOLDER=$(HANDOFF)/$(call handoff_run_part,$*,1) LEVEL=$(call handoff_run_part,$*,2) \
 	MODE=$(call handoff_run_part,$*,3) CORNER=$(call handoff_run_part,$*,4) \
-	LIBS="$(LIB_$(call handoff_run_part,$*,4)) $(SRAM_LIB)" TOLERANCE=$(HANDOFF_TOLERANCE) RECORD=runs/signoff.csv \
+	LIBS="$(LIB_$(call handoff_run_part,$*,4)) $(SRAM_LIB)" CORNERS="$(HANDOFF_CORNERS)" \
+	TOLERANCE=$(HANDOFF_TOLERANCE) RECORD=$(HANDOFF_RECORD) \
 	RECORD_NAME=$(call handoff_record_name,$(call handoff_run_part,$*,1),$(call handoff_run_part,$*,2)) \
 	$(call run_timing,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$*.log,$(HANDOFF_THREADS))
 	grep -x 'HANDOFF TIMING PASS' $(HANDOFF_CHECK)/$*.log > $@

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/checks.tcl
 
 set project_sdc $::env(SDC)
 set handoff_sdc $::env(HANDOFF_SDC)
-set corners $::env(CORNERS)
+set parasitics $::env(SPEF)
 
 namespace eval handoff {
   variable items
@@ -145,10 +145,15 @@ foreach command $handoff::recorded {
   } $command $command]
 }
 
-# routed design and its parasitics at every corner
+# routed design and the sign-off's parasitics of this corner
 load_stage 6_route
-foreach corner $corners {
-  read_spef -corner $corner $results/6_route.spef
+sta::redirect_string_begin
+set status [catch { read_spef $parasitics } message]
+set text [sta::redirect_string_end]
+puts -nonewline $text
+if { $status } { check_failed "$parasitics: $message" }
+foreach line [split $text \n] {
+  if { [regexp {^\[(WARNING|ERROR)} $line] } { check_failed "$parasitics: $line" }
 }
 
 # project constraints, as the sign-off applies them
@@ -162,8 +167,7 @@ set file [open $raw_sdc]
 set lines [split [string trimright [read $file] \n] \n]
 close $file
 
-# The driving cell keeps no library name, so that one file reads at every corner. Each lib
-# cell derate is written once for every corner's library, and only the first copy is kept.
+# The driving cell keeps no library name, so that the file reads with any copy of the kit's Liberty.
 set kept {}
 set command ""
 foreach line $lines {
@@ -180,10 +184,9 @@ foreach { match pin } [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}
   dict set reference_pins $pin 1
 }
 set header [list \
-  "# $::env(MODE) mode of [current_design], written by the flow from the project's constraints" \
-  "# [file tail $project_sdc] on the routed design and its extracted parasitics. Port delays count" \
-  "# from the clock pin of the register nearest the mean clock arrival at" \
-  "# [join [lrange $corners 0 end-1] {, }] and [lindex $corners end] together." \
+  "# $::env(MODE) mode of [current_design] at $corner, written by the flow from the project's constraints" \
+  "# [file tail $project_sdc] on the routed design and the sign-off's parasitics of that corner." \
+  "# Port delays count from the clock pin of the register nearest the mean clock arrival at $corner." \
   "set_units -time ps -capacitance fF"]
 set target [open $handoff_sdc.new w]
 puts $target [join $header \n]
