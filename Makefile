@@ -430,11 +430,12 @@ ci-checks: slice-place
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
 OWN_CHECKS := bump-points-check bump-check floorplan-checks slvt-check four-state four-state-base scan-shift \
-  flat-timing top-routed-equiv slice-routed-equiv unit-mutants
-ECO_CHECKS := bump-check-eco eco-check eco-floorplan-check eco-flat-timing eco-scan-shift eco-equiv four-state-eco
-# These follow both tops' sign-off: the sums read their reports, and the four analyses, which
-# take about 6 GB each, run side by side once the sign-offs have left the memory.
-LAST_CHECKS := ir-sum ir-sum-eco bump-currents ir-analyses
+  top-routed-equiv slice-routed-equiv unit-mutants
+ECO_CHECKS := bump-check-eco eco-check eco-floorplan-check eco-scan-shift eco-equiv four-state-eco
+# These follow both tops' sign-off: flat timing reads their netlists and extraction, the sums read
+# their reports, and the four analyses, which take about 6 GB each, run side by side once the
+# sign-offs have left the memory.
+LAST_CHECKS := flat-timing eco-flat-timing ir-sum ir-sum-eco bump-currents ir-analyses
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -595,8 +596,9 @@ unit-verilator:
 	grep '^UNIT ' $(UNIT)/verilator/sim.log
 	grep -qx 'UNIT PASS' $(UNIT)/verilator/sim.log
 
-# flat timing across the hierarchy on both levels' routed netlists and parasitics,
-# one session a corner, since the views and the arrivals of several corners mix
+# Flat timing across the hierarchy on the netlists and parasitics of both levels' sign-off runs,
+# the extraction that signs each level off, one session a corner, since the views and the
+# arrivals of several corners mix. It follows the sign-off of the slice and of the top it times.
 FLAT := build/flat
 FLAT_THREADS ?= 3
 FLAT_SKEW_LIMIT := 100
@@ -606,6 +608,19 @@ flat_corner = $(word 1,$(subst ., ,$(1)))
 flat_mode = $(word 2,$(subst ., ,$(1)))
 flat_checks = $(strip $(if $(filter SS FF,$(call flat_corner,$(1))),timing) $(if $(filter func,$(call flat_mode,$(1))),skew))
 
+# $(1) the top's name, $(2) its build folder, $(3) corner and mode (SS.func), $(4) output folder
+define flat_run
+	rm -f $(4)/$(3).log
+	@$(call signoff_files,$(call signoff_netlist,kmb_slice) $(call signoff_spef,kmb_slice,$(call flat_corner,$(3))),$(SLICE)/6_route.def)
+	@$(call signoff_files,$(call signoff_netlist,$(1)) $(call signoff_spef,$(1),$(call flat_corner,$(3))),$(2)/6_route.def)
+	CORNER=$(call flat_corner,$(3)) MODE=$(call flat_mode,$(3)) CHECKS="$(call flat_checks,$(3))" \
+	LIBS="$(LIB_$(call flat_corner,$(3))) $(SRAM_LIB)" SDC=$(call sdc_file,$(1),$(call flat_mode,$(3))) \
+	TOP_NETLIST=$(call signoff_netlist,$(1)) TOP_SPEF=$(call signoff_spef,$(1),$(call flat_corner,$(3))) \
+	SLICE_NETLIST=$(call signoff_netlist,kmb_slice) SLICE_SPEF=$(call signoff_spef,kmb_slice,$(call flat_corner,$(3))) \
+	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(4)/$(3).rpt \
+	$(call run_timing,scripts/flat_timing.tcl,$(4)/$(3).log,$(FLAT_THREADS))
+endef
+
 .PHONY: flat-timing
 flat-timing:
 	$(MAKE) -k $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).pass) || { grep -H -x 'FLAT TIMING [A-Z]*' $(FLAT_LOGS); exit 1; }
@@ -614,11 +629,7 @@ flat-timing:
 $(FLAT)/%.pass: FORCE
 	@mkdir -p $(@D)
 	rm -f $@
-	CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) CHECKS="$(call flat_checks,$*)" \
-	LIBS="$(LIB_$(call flat_corner,$*)) $(SRAM_LIB)" SDC=$(call sdc_file,kmb_top,$(call flat_mode,$*)) \
-	TOP_NETLIST=$(TOP)/6_route.v TOP_SPEF=$(TOP)/6_route.spef SLICE_NETLIST=$(SLICE)/6_route.v SLICE_SPEF=$(SLICE)/6_route.spef \
-	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(FLAT)/$*.rpt \
-	$(call run_timing,scripts/flat_timing.tcl,$(FLAT)/$*.log,$(FLAT_THREADS))
+	$(call flat_run,kmb_top,$(TOP),$*,$(FLAT))
 	grep -x 'FLAT TIMING PASS' $(FLAT)/$*.log > $@
 
 # scan shift simulation of the routed netlists, which are read as they are and never rebuilt from here
@@ -781,11 +792,7 @@ eco-flat-timing:
 $(ECO_FLAT)/%.pass: FORCE
 	@mkdir -p $(@D)
 	rm -f $@
-	CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) CHECKS="$(call flat_checks,$*)" \
-	LIBS="$(LIB_$(call flat_corner,$*)) $(SRAM_LIB)" SDC=$(call sdc_file,kmb_top_eco,$(call flat_mode,$*)) \
-	TOP_NETLIST=$(ECO)/6_route.v TOP_SPEF=$(ECO)/6_route.spef SLICE_NETLIST=$(SLICE)/6_route.v SLICE_SPEF=$(SLICE)/6_route.spef \
-	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(ECO_FLAT)/$*.rpt \
-	$(call run_timing,scripts/flat_timing.tcl,$(ECO_FLAT)/$*.log,$(FLAT_THREADS))
+	$(call flat_run,kmb_top_eco,$(ECO),$*,$(ECO_FLAT))
 	grep -x 'FLAT TIMING PASS' $(ECO_FLAT)/$*.log > $@
 
 # scan shift through every chain of the revision's netlist, whose chains are the base's
