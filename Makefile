@@ -337,9 +337,15 @@ handoff-eco: eco $(ECO)/kmb_top.lef $(SLICE)/handoff.v $(ECO)/handoff.v $(call h
 
 # Each revision's folder as the chip reads it: the kit's cells and the memories from the platform,
 # the folder's netlist and the SPEF and SDC of the corner, and at the top the slice's Liberty of
-# the corner, one corner a session. The
-# functional mode's worst setup at SS and hold at FF must lie within the sign-off record's
-# tolerance (2% of the core period) of the recorded figures of each level.
+# the corner, one corner a session. The functional mode's worst setup at SS and hold at FF must
+# lie within the sign-off record's tolerance (2% of the core period) of the recorded figures of
+# each level.
+# The functional mode is read in OpenSTA, the sign-off's own timer. The layout tool's timer takes
+# an output delay's reference pin at its early, derated clock arrival and credits the clock path
+# that it shares with the launching register, where OpenSTA takes the late arrival, so on the
+# same files it read the revision's vox_ready path 35.1 ps below the sign-off's timer. The shift
+# mode stays in the layout tool's timer, because OpenSTA passes no edge through the kit's clock
+# gates with their scan enable held at 1 and so times no register behind them.
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_REVISIONS ?= base $(if $(wildcard eco/eco.py),eco)
 HANDOFF_TOLERANCE := 23.5
@@ -363,7 +369,10 @@ $(HANDOFF_CHECK)/%.pass: FORCE
 	LIBS="$(LIB_$(call handoff_run_part,$*,4)) $(SRAM_LIB)" CORNERS="$(HANDOFF_CORNERS)" \
 	TOLERANCE=$(HANDOFF_TOLERANCE) RECORD=$(HANDOFF_RECORD) \
 	RECORD_NAME=$(call handoff_record_name,$(call handoff_run_part,$*,1),$(call handoff_run_part,$*,2)) \
-	$(call run_timing,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$*.log,$(HANDOFF_THREADS))
+	$(if $(filter func,$(call handoff_run_part,$*,3)),\
+	  timeout 600 sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/$*.log 2>&1 \
+	    || { grep '^fail:' $(HANDOFF_CHECK)/$*.log || tail -n 40 $(HANDOFF_CHECK)/$*.log; exit 1; },\
+	  $(call run_timing,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$*.log,$(HANDOFF_THREADS)))
 	grep -x 'HANDOFF TIMING PASS' $(HANDOFF_CHECK)/$*.log > $@
 
 # targets

@@ -20,6 +20,7 @@ proc finish {} {
 }
 
 # Every warning and error of a read fails, because a name that matches nothing only warns.
+# OpenSTA writes them as "Warning 366: ...", the layout tool's timer as "[WARNING STA-0366] ...".
 # Linking without LEF is intended, since the chip reads the folder for timing alone.
 proc run_checked { label command } {
   sta::redirect_string_begin
@@ -28,7 +29,7 @@ proc run_checked { label command } {
   puts -nonewline $text
   foreach line [split $text \n] {
     if { $label eq "link" && [string match $::env(TIMING_LINK_NOTICE) $line] } { continue }
-    if { [regexp {^\[(WARNING|ERROR)} $line] } { fail "$label: $line" }
+    if { [regexp {^(\[(WARNING|ERROR)|(Warning|Error)( \d+)?:)} $line] } { fail "$label: $line" }
   }
   if { $status } { error "$label: $message" }
 }

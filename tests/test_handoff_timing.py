@@ -94,6 +94,12 @@ def test_fast_corner_passes(folder, tmp_path):
     assert "hold worst slack" in output, output
 
 
+def test_shift_mode_passes(folder, tmp_path):
+    code, output = run(folder, tmp_path, mode="shift")
+    assert code == 0, output
+    assert output.rstrip().endswith("HANDOFF TIMING PASS") and "against the sign-off record" not in output, output
+
+
 def test_missing_corner_fails(folder, tmp_path):
     (folder / "kmb_slice" / "kmb_slice_TT.spef").unlink()
     code, output = run(folder, tmp_path)
@@ -114,6 +120,13 @@ def test_net_without_parasitics_fails(folder, tmp_path):
     path.write_text(text[:start] + text[text.index("*END", start) + len("*END"):])
     code, output = run(folder, tmp_path)
     assert code != 0 and "1 drivers with loads lack parasitics, the first: first/QN" in output, output
+
+
+def test_parasitics_of_another_netlist_fail(folder, tmp_path):
+    path = folder / "kmb_slice" / "kmb_slice_SS.spef"
+    path.write_text(path.read_text().replace("*D_NET q ", "*D_NET q_other "))
+    code, output = run(folder, tmp_path)
+    assert code != 0 and "HANDOFF TIMING FAIL" in output and "q_other" in output, output
 
 
 def test_constraints_of_another_corner_fail(folder, tmp_path):
