@@ -277,19 +277,22 @@ timing       ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,             timing model, each 
                                                              without a driving cell
 netlist      ``LEVEL.v``, ``LEVEL.physical.v``               routed netlist without and with the fill
                                                              and tap cells
-parasitics   ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,           extracted from the routed database; the
+parasitics   ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,           the sign-off run's own extraction; the
              ``LEVEL_FF.spef``                               kit's rules have one corner, so the three
                                                              files hold the same extraction
-constraints  ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``         one a mode, written by the flow; they read
-                                                             no other file
+constraints  ``LEVEL_SS.func.sdc``, ``LEVEL_SS.shift.sdc``,  one a mode and corner, written by the
+             and the same for TT and FF                      flow; they read no other file
 ===========  ==============================================  ==========================================
 
-The constraint files are written by the timer. The project's constraints of
-the level and revision are applied to the routed database with its extracted
-parasitics loaded at SS, TT and FF, and the timer writes them out. Each port
-delay therefore names its reference pin, the clock pin of the register
-nearest the mean clock arrival at the three corners together, and no file is
-sourced. The crossing exceptions, derates, uncertainty, case analysis,
+Each file of a corner is read with the other files of that corner only. The
+constraint files are written by the timer. The project's constraints of the
+level and revision are applied to the routed database with the sign-off's
+extraction, in a session of one corner, and the timer writes them out. Each
+port delay therefore names its reference pin, the clock pin of the register
+nearest the mean clock arrival at that corner, chosen as the sign-off chooses
+it in its session of one corner, and no file is sourced. The register differs between
+corners, and a file of one corner read at another would count the ports
+from the wrong clock arrival. The crossing exceptions, derates, uncertainty, case analysis,
 drivers and loads stand in the same file. Every setting of the project's
 constraints is compared with the written file before it is kept. The files
 carry no comments, so the reasons for the exceptions are found in the
@@ -298,30 +301,34 @@ project's constraints.
 ``make handoff-check`` reads each folder as the chip reads it: the kit's cell
 Liberty and the memories' Liberty from the platform, the folder's netlist,
 SPEF and constraints, and at the top the slice's Liberty view, one corner a
-session. Any warning from reading a file fails. In the functional mode the
-worst setup slack at SS and hold slack at FF must lie within 23.5 ps (2% of
-the core period) of the sign-off record. ``make handoff`` runs it last. A
-folder with a SPEF or a Liberty file taken out, or with a port name changed
-in a constraint file, failed the check.
+session. Any warning from reading a file fails, and so does a driver with
+loads but no parasitics. In the functional mode the worst setup slack at SS
+and hold slack at FF must lie within 23.5 ps (2% of the core period) of the
+sign-off record. ``make handoff`` runs it last. A folder with a SPEF or a
+Liberty file taken out, or with a port name changed in a constraint file,
+failed the check.
+
+The functional mode is read in OpenSTA, the timer of the sign-off. Timers
+differ at an output delay's reference pin. OpenSTA counts from the
+register's late clock arrival, while the layout tool's timer counts from its
+early, derated arrival and credits the clock path that the register shares
+with the launching one. On the revision's ``vox_ready`` path the two
+differed by 35.1 ps with the same files. A chip timer of the second kind
+reads the port paths lower than the figures below.
 
 ==============  ===================  ===================
 level           setup at SS          hold at FF
 ==============  ===================  ===================
-kmb_slice       26.0 ps (38.0)       2.3 ps (1.2)
-kmb_top         59.2 ps (68.2)       4.4 ps (3.8)
-kmb_top_eco     39.0 ps (68.2)       4.4 ps (3.8)
+kmb_slice       39.3 ps (38.0)       0.9 ps (1.2)
+kmb_top         68.2 ps (68.2)       3.8 ps (3.8)
+kmb_top_eco     68.2 ps (68.2)       3.8 ps (3.8)
 ==============  ===================  ===================
 
-The figures come from the check of the release 1.1 databases in run
-release3, with that run's sign-off record in brackets. Setup reads lower
-because the folder's SPEF is the flow's extraction, while the sign-off
-extracts afresh. The revision's top fails the check: its folder's
-constraints hold the voxel and kernel-map ports to 588 and 647 ps, and its
-worst setup, 39.0 ps, is the path from ``u_intake.ready_q`` to
-``vox_ready`` at 588 ps, while the sign-off binds those ports to the locked
-470 ps entries and records the base's worst path, 68.2 ps. The 29.3 ps
-between the two are over the check's 23.5 ps; the slack itself is met in
-every reading (13.1 ps in flat timing). The other 15 readings pass.
+The figures come from run handoff-t2, the check of commit 767849f on the
+release 1.1 databases as run rebuild3 rebuilt them, with the sign-off record
+in brackets. All 16 readings pass. In run release3 the revision's top had
+read 39.0 ps, on the same path that the sign-off times at 79.2 ps, and
+failed the check (Hand-off reading record).
 
 The slices are frozen, so the ECO revision's slice views are those of the
 base, byte for byte, as the manifests of run release3 show.
@@ -338,15 +345,15 @@ item                                            state
 request server's credit counter                 the block bench does not catch its two mutants; the unit
                                                 bench does, with requests queued for servers that start
                                                 late, which the block never does
-hand-off check of the revision                  the revision's top reads 39.0 ps of setup at SS from its
-                                                folder against 68.2 ps recorded, over the 23.5 ps
-                                                tolerance, because the sign-off binds its ports to 470 ps
+flat timing of port paths                       read in the layout tool's timer, which counts them from
+                                                the reference register's early arrival: the revision's
+                                                ``vox_ready`` reads +8.6 ps there and 79.2 ps at sign-off
 revision budgets                                the sign-off command holds the revision's port delays only
                                                 to 470 ps; the own count holds them to 647 and 588 ps
 hold margin                                     1.2 ps at FF inside the slice, on a port path, 3.8 ps at
-                                                the top and 4.4 ps in flat timing
+                                                the top and 3.8 ps in flat timing
 crosstalk                                       not timed, because the parasitics carry no coupling; the
                                                 revision's new wires keep the clock nets' double spacing
-hand-off timing                                 the folders' SPEF is the flow's extraction, and setup
-                                                read from them lies 9 to 12 ps below the sign-off's
+hand-off constraints                            each corner's file names a reference register other than
+                                                the sign-off's, within a picosecond of the mean arrival
 ==============================================  ==========================================================

@@ -64,12 +64,18 @@ release3    fe7ed03    kmb_top_eco  sign-off      +68.2      0           +3.8   
 release3    fe7ed03    both         flat timing   +50.7      0           +4.4   --        --      --                   Release 1.1
 release3    fe7ed03    eco          flat timing   +13.1      0           +4.4   --        --      --                   Release 1.1
 ir-rel3     b479dbb    kmb_top      power, IR     --         --          --     --        --      734.4 x 364.5 um     Release 1.1
+rebuild3    596a1a6    kmb_slice    sign-off      +38.0      0           +1.2   --        0       155.5 x 137.2 um     Hand-off reading
+rebuild3    596a1a6    kmb_top      sign-off      +68.2      0           +3.8   --        0       734.4 x 364.5 um     Hand-off reading
+rebuild3    596a1a6    kmb_top_eco  timing        +68.2      0           +3.8   --        --      734.4 x 364.5 um     Hand-off reading
+handoff-t2  767849f    both tops    hand-off      +68.2      0           +3.8   --        --      --                   Hand-off reading
+handoff-t2  767849f    both         flat timing   +59.0      0           +3.8   --        --      --                   Hand-off reading
+handoff-t2  767849f    eco          flat timing   +8.6       0           +3.8   --        --      --                   Hand-off reading
 ==========  =========  ===========  ============  =========  ==========  =====  ========  ======  ===================  ===============================
 
 The records are the Lane trial, First placement, First bench and mutant
 runs, First full pass, Flat timing across the slices, Scan shift simulation,
-RTL freeze, Closure, ECO revision, Release 1.0, Release 1.0.1 and Release 1.1, each in this
-folder under its title. Commit 71f23d3+ is 71f23d3 with the input ports' hold margin at 30 ps,
+RTL freeze, Closure, ECO revision, Release 1.0, Release 1.0.1, Release 1.1 and Hand-off
+reading, each in this folder under its title. Commit 71f23d3+ is 71f23d3 with the input ports' hold margin at 30 ps,
 which was not committed. Run top-pre left out the checks that needed the bench, which was
 being changed; its 35 DRC faults are the V4 spacing faults of the Closure
 record, and its IR and power figures lacked the slices' own power. ``signoff.csv`` holds
@@ -104,3 +110,9 @@ the y-shifted and strap-fed VDD analyses ran out of memory. Run rel-try1 was
 a whole ``make signoff`` that was stopped when both tops had failed the
 netlist simulation. Run ir-rel3 is commit b479dbb's ``make ir-analyses`` on
 the routed base of run release3, with that run's slice report.
+
+Run rebuild3 repeats release3 on commit 596a1a6: the layouts, the sign-off of
+all three levels and the hand-off. The revision's sign-off ran out of memory
+in its DRC check after its timing had finished, so its row gives the timing
+alone. Run handoff-t2 is the hand-off, its check and both flat timings of
+commit 767849f on the databases and sign-off runs of rebuild3.

@@ -189,12 +189,18 @@ kmb_top_eco     39.0 ps (68.2)           4.4 ps (3.8)
    setup against the sign-off record: 39.0 ps here, 68.2 ps recorded, -29.3 ps (tolerance 23.5 ps)
    fail: setup slack 39.0 ps differs from the recorded 68.2 ps by more than 23.5 ps
 
-The folder's constraints hold ``vox_ready`` to the revision's 588 ps, and
-its worst path is ``u_intake.ready_q`` to that pin. The sign-off command
-binds the revision's voxel and kernel-map ports to the locked 470 ps
-entries, under which that path is not the worst, and records the sequencer
-path. The slack is met in every reading; the check fails on the distance
-between the two readings, and stands as an open item.
+The folder's worst path is ``u_intake.ready_q`` to ``vox_ready`` at the
+revision's 588 ps. The sign-off timed that path at 588 ps as well, with
+79.2 ps of slack, and recorded the sequencer path as the worst. The cause
+was found in run rebuild3, the rebuild of release3 on commit 596a1a6, which
+repeats release3 exactly (Hand-off reading). The layout tool's timer, which
+read the folders, takes an output delay's reference register at its early,
+derated clock arrival with credit for the shared clock path, while the
+sign-off's timer takes the late arrival, which made 35.1 ps of the 40.2 ps
+on that path. The folder's SPEF was the flow's extraction (3.6 ps), and its
+constraints took one reference register for SS, TT and FF together (1.5 ps
+with the sign-off's own choice). The slack is met in every reading. Since
+commit 767849f all 16 readings pass on the same databases (run handoff-t2).
 
 How the grid and the hold repair came about
 ===========================================
@@ -237,7 +243,8 @@ gsim-grid3).
 Not run or open
 ===============
 
-The revision's hand-off check fails as above. Crosstalk is not timed,
+The revision's hand-off check failed as above, and passes since commit
+767849f. Crosstalk is not timed,
 because the parasitics carry no coupling. The sign-off command holds the
 revision's port delays only to the locked 470 ps; the own count holds them
 to 647 and 588 ps. Hold is thin: 1.2 ps in the slice, 3.8 ps at the top and
