@@ -235,11 +235,22 @@ $(TOP)/kmb_top_SS.lib $(TOP)/kmb_top_TT.lib $(TOP)/kmb_top_FF.lib: $(TOP)/kmb_to
 
 # Hand-off views of each revision, in a folder of its own: the routed database and its DEF, the
 # merged GDS, the netlists with and without the physical-only cells, SPEF by corner, Liberty by
-# corner, the LEF and the mode constraints. The top's GDS holds the slices' layout. The kit's
-# extraction rules have one corner, so the three SPEF files hold the same extraction.
+# corner, the LEF and the constraints by corner and mode. The top's GDS holds the slices' layout.
+# The SPEF is the sign-off run's own extraction of each corner (build/signoff/NAME/parasitics),
+# so the hand-off follows make signoff. The kit's extraction rules have one corner, so the three
+# SPEF files hold the same extraction.
 # The manifest's commit is marked when a source differs from it. runs/ is left out of that
 # comparison, because a sign-off run itself writes the record and the pictures there.
 HANDOFF := build/handoff
+SIGNOFF_OUT := build/signoff
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+
+# $(1) files of a sign-off run, $(2) the routed DEF that the run must be newer than
+signoff_files = for file in $(1); do \
+  test -s $$file || { echo "$$file is missing: run the sign-off first (make signoff)"; exit 1; }; \
+  test $$file -nt $(2) || { echo "$$file is older than $(2): run the sign-off again"; exit 1; }; \
+  done
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs' || echo ' with uncommitted changes')
 
 $(BUILD)/%/handoff.inputs: $(BUILD)/%/6_route.odb FORCE
@@ -251,48 +262,56 @@ $(BUILD)/%/handoff.v: $(BUILD)/%/handoff.inputs
 	MACRO_LIBS="$($*_MACRO_LIBS_SS)" PHYSICAL_NETLIST=$(@D)/handoff.phys.v LOGICAL_NETLIST=$@ \
 	$(call run_layout,flow/netlist.tcl,$(@D)/handoff.log)
 
-# The mode constraints are written by the timer after the project's are applied to the routed
-# design and its parasitics at every corner, so that each port delay names its reference pin and
-# nothing is sourced. Stems are the constraints' names and modes (kmb_top_eco.func).
+# The constraints are written by the timer after the project's are applied to the routed design
+# with the sign-off's parasitics, so that each port delay names its reference pin and nothing is
+# sourced. Each file is written in a session of one corner, as the sign-off times one, because
+# the register nearest the mean clock arrival differs between corners. A level's folder holds
+# LEVEL_SS.func.sdc, LEVEL_TT.func.sdc and LEVEL_FF.func.sdc, and the same for shift: each is read
+# with the Liberty and SPEF of the corner in its name, and only there. Stems are the constraints'
+# names, modes and corners (kmb_top_eco.func.SS).
 HANDOFF_SDC = $(HANDOFF)/sdc
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 2
 handoff_design = $(word 1,$(subst ., ,$(1)))
 handoff_mode = $(word 2,$(subst ., ,$(1)))
+handoff_corner = $(word 3,$(subst ., ,$(1)))
 handoff_settings = $(if $(filter kmb_top_eco,$(1)),kmb_top,$(1))
+handoff_stems = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner)))
 
-$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_slice.$(mode).inputs): $(SLICE)/6_route.odb
-$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_top.$(mode).inputs): $(TOP)/6_route.odb
-$(foreach mode,func shift,$(HANDOFF_SDC)/kmb_top_eco.$(mode).inputs): $(ECO)/6_route.odb
+$(foreach stem,$(call handoff_stems,kmb_slice),$(HANDOFF_SDC)/$(stem).inputs): $(SLICE)/6_route.odb
+$(foreach stem,$(call handoff_stems,kmb_top),$(HANDOFF_SDC)/$(stem).inputs): $(TOP)/6_route.odb
+$(foreach stem,$(call handoff_stems,kmb_top_eco),$(HANDOFF_SDC)/$(stem).inputs): $(ECO)/6_route.odb
 
 $(HANDOFF_SDC)/%.inputs: FORCE
-	$(call stamp,$(addprefix $(BUILD)/$(call handoff_design,$*)/,6_route.odb 6_route.spef) $(sort $(wildcard $(SDC_DIR)/*.sdc)) \
-	  $(SDC_HELPERS)/sdc.tcl flow/setup.tcl flow/checks.tcl flow/handoff_sdc.tcl \
+	@$(call signoff_files,$(call signoff_spef,$(call handoff_design,$*),$(call handoff_corner,$*)),$(BUILD)/$(call handoff_design,$*)/6_route.def)
+	$(call stamp,$(BUILD)/$(call handoff_design,$*)/6_route.odb $(call signoff_spef,$(call handoff_design,$*),$(call handoff_corner,$*)) \
+	  $(sort $(wildcard $(SDC_DIR)/*.sdc)) $(SDC_HELPERS)/sdc.tcl flow/setup.tcl flow/checks.tcl flow/handoff_sdc.tcl \
 	  flow/$(call handoff_settings,$(call handoff_design,$*)).cfg.tcl tools/tools.mk \
-	  $(foreach corner,$(HANDOFF_CORNERS),$($(call handoff_design,$*)_MACRO_LIBS_$(corner))),\
-	  $(PNR_VERSION) $(PLATFORM_SUM) $(HANDOFF_CORNERS))
+	  $($(call handoff_design,$*)_MACRO_LIBS_$(call handoff_corner,$*)),\
+	  $(PNR_VERSION) $(PLATFORM_SUM) $(call handoff_corner,$*))
 
 $(HANDOFF_SDC)/%.sdc: $(HANDOFF_SDC)/%.inputs
 	LEVEL=$(call handoff_settings,$(call handoff_design,$*)) RESULTS_DIR=$(BUILD)/$(call handoff_design,$*) FLOW_DIR=flow \
-	CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),MACRO_LIBS_$(corner)="$($(call handoff_design,$*)_MACRO_LIBS_$(corner))") \
+	CORNER=$(call handoff_corner,$*) MACRO_LIBS="$($(call handoff_design,$*)_MACRO_LIBS_$(call handoff_corner,$*))" \
+	SPEF=$(call signoff_spef,$(call handoff_design,$*),$(call handoff_corner,$*)) \
 	MODE=$(call handoff_mode,$*) SDC=$(call sdc_file,$(call handoff_design,$*),$(call handoff_mode,$*)) HANDOFF_SDC=$@ \
 	$(call run_timing,flow/handoff_sdc.tcl,$(HANDOFF_SDC)/$*.log,$(HANDOFF_THREADS))
 
-handoff_sdc_files = $(foreach design,$(1),$(foreach mode,func shift,$(HANDOFF_SDC)/$(design).$(mode).sdc))
+handoff_sdc_files = $(foreach design,$(1),$(foreach stem,$(call handoff_stems,$(design)),$(HANDOFF_SDC)/$(stem).sdc))
 
-# $(1) revision, $(2) level, $(3) its build folder, $(4) the name of its constraints
+# $(1) revision, $(2) level, $(3) its build folder, $(4) the name of its constraints and sign-off run
 define handoff_level
+	@$(call signoff_files,$(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(4),$(corner))),$(3)/6_route.def)
 	mkdir -p $(HANDOFF)/$(1)/$(2)
 	cp $(3)/6_route.odb $(HANDOFF)/$(1)/$(2)/$(2).odb
 	cp $(3)/6_route.def $(HANDOFF)/$(1)/$(2)/$(2).def
 	cp $(3)/6_route.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	cp $(3)/handoff.v $(HANDOFF)/$(1)/$(2)/$(2).v
 	cp $(3)/handoff.phys.v $(HANDOFF)/$(1)/$(2)/$(2).physical.v
-	$(foreach corner,SS TT FF,cp $(3)/6_route.spef $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff_spef,$(4),$(corner)) $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef
 	cp $(3)/$(2)_$(corner).lib $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib
-	)cp $(3)/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
-	cp $(HANDOFF_SDC)/$(4).func.sdc $(HANDOFF)/$(1)/$(2)/$(2).func.sdc
-	cp $(HANDOFF_SDC)/$(4).shift.sdc $(HANDOFF)/$(1)/$(2)/$(2).shift.sdc
+	$(foreach mode,func shift,cp $(HANDOFF_SDC)/$(4).$(mode).$(corner).sdc $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).$(mode).sdc
+	))cp $(3)/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
 
 endef
 
@@ -318,12 +337,20 @@ handoff-eco: eco $(ECO)/kmb_top.lef $(SLICE)/handoff.v $(ECO)/handoff.v $(call h
 	cat $(HANDOFF)/eco/MANIFEST
 
 # Each revision's folder as the chip reads it: the kit's cells and the memories from the platform,
-# the folder's netlist, SPEF, SDC and, at the top, the slice's Liberty, one corner a session. The
-# functional mode's worst setup at SS and hold at FF must lie within the sign-off record's
-# tolerance (2% of the core period) of the recorded figures of each level.
+# the folder's netlist and the SPEF and SDC of the corner, and at the top the slice's Liberty of
+# the corner, one corner a session. The functional mode's worst setup at SS and hold at FF must
+# lie within the sign-off record's tolerance (2% of the core period) of the recorded figures of
+# each level.
+# The functional mode is read in OpenSTA, the sign-off's own timer. The layout tool's timer takes
+# an output delay's reference pin at its early, derated clock arrival and credits the clock path
+# that it shares with the launching register, where OpenSTA takes the late arrival, so on the
+# same files it read the revision's vox_ready path 35.1 ps below the sign-off's timer. The shift
+# mode stays in the layout tool's timer, because OpenSTA passes no edge through the kit's clock
+# gates with their scan enable held at 1 and so times no register behind them.
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_REVISIONS ?= base $(if $(wildcard eco/eco.py),eco)
 HANDOFF_TOLERANCE := 23.5
+HANDOFF_RECORD ?= runs/signoff.csv
 handoff_runs = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,kmb_slice kmb_top,\
   $(foreach mode,func shift,$(foreach corner,SS FF,$(revision).$(level).$(mode).$(corner)))))
 handoff_run_part = $(word $(2),$(subst ., ,$(1)))
@@ -340,9 +367,13 @@ $(HANDOFF_CHECK)/%.pass: FORCE
 	rm -f $@
 	FOLDER=$(HANDOFF)/$(call handoff_run_part,$*,1) LEVEL=$(call handoff_run_part,$*,2) \
 	MODE=$(call handoff_run_part,$*,3) CORNER=$(call handoff_run_part,$*,4) \
-	LIBS="$(LIB_$(call handoff_run_part,$*,4)) $(SRAM_LIB)" TOLERANCE=$(HANDOFF_TOLERANCE) RECORD=runs/signoff.csv \
+	LIBS="$(LIB_$(call handoff_run_part,$*,4)) $(SRAM_LIB)" CORNERS="$(HANDOFF_CORNERS)" \
+	TOLERANCE=$(HANDOFF_TOLERANCE) RECORD=$(HANDOFF_RECORD) \
 	RECORD_NAME=$(call handoff_record_name,$(call handoff_run_part,$*,1),$(call handoff_run_part,$*,2)) \
-	$(call run_timing,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$*.log,$(HANDOFF_THREADS))
+	$(if $(filter func,$(call handoff_run_part,$*,3)),\
+	  timeout 600 sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_timing.tcl > $(HANDOFF_CHECK)/$*.log 2>&1 \
+	    || { grep '^fail:' $(HANDOFF_CHECK)/$*.log || tail -n 40 $(HANDOFF_CHECK)/$*.log; exit 1; },\
+	  $(call run_timing,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$*.log,$(HANDOFF_THREADS)))
 	grep -x 'HANDOFF TIMING PASS' $(HANDOFF_CHECK)/$*.log > $@
 
 # targets
@@ -409,11 +440,12 @@ ci-checks: slice-place
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
 OWN_CHECKS := bump-points-check bump-check floorplan-checks slvt-check four-state four-state-base scan-shift \
-  flat-timing top-routed-equiv slice-routed-equiv unit-mutants port-delays
-ECO_CHECKS := bump-check-eco eco-check eco-floorplan-check eco-flat-timing eco-scan-shift eco-equiv four-state-eco
-# These follow both tops' sign-off: the sums read their reports, and the four analyses, which
-# take about 6 GB each, run side by side once the sign-offs have left the memory.
-LAST_CHECKS := ir-sum ir-sum-eco bump-currents ir-analyses
+  top-routed-equiv slice-routed-equiv unit-mutants port-delays
+ECO_CHECKS := bump-check-eco eco-check eco-floorplan-check eco-scan-shift eco-equiv four-state-eco
+# These follow both tops' sign-off: flat timing and the correlation read their netlists and
+# extraction, the sums read their reports, and the four analyses, which take about 6 GB each,
+# run side by side once the sign-offs have left the memory.
+LAST_CHECKS := flat-timing eco-flat-timing ir-sum ir-sum-eco bump-currents ir-analyses correlation
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -575,8 +607,9 @@ unit-verilator:
 	grep '^UNIT ' $(UNIT)/verilator/sim.log
 	grep -qx 'UNIT PASS' $(UNIT)/verilator/sim.log
 
-# flat timing across the hierarchy on both levels' routed netlists and parasitics,
-# one session a corner, since the views and the arrivals of several corners mix
+# Flat timing across the hierarchy on the netlists and parasitics of both levels' sign-off runs,
+# the extraction that signs each level off, one session a corner, since the views and the
+# arrivals of several corners mix. It follows the sign-off of the slice and of the top it times.
 FLAT := build/flat
 FLAT_THREADS ?= 3
 FLAT_SKEW_LIMIT := 100
@@ -586,6 +619,19 @@ flat_corner = $(word 1,$(subst ., ,$(1)))
 flat_mode = $(word 2,$(subst ., ,$(1)))
 flat_checks = $(strip $(if $(filter SS FF,$(call flat_corner,$(1))),timing) $(if $(filter func,$(call flat_mode,$(1))),skew))
 
+# $(1) the top's name, $(2) its build folder, $(3) corner and mode (SS.func), $(4) output folder
+define flat_run
+	rm -f $(4)/$(3).log
+	@$(call signoff_files,$(call signoff_netlist,kmb_slice) $(call signoff_spef,kmb_slice,$(call flat_corner,$(3))),$(SLICE)/6_route.def)
+	@$(call signoff_files,$(call signoff_netlist,$(1)) $(call signoff_spef,$(1),$(call flat_corner,$(3))),$(2)/6_route.def)
+	CORNER=$(call flat_corner,$(3)) MODE=$(call flat_mode,$(3)) CHECKS="$(call flat_checks,$(3))" \
+	LIBS="$(LIB_$(call flat_corner,$(3))) $(SRAM_LIB)" SDC=$(call sdc_file,$(1),$(call flat_mode,$(3))) \
+	TOP_NETLIST=$(call signoff_netlist,$(1)) TOP_SPEF=$(call signoff_spef,$(1),$(call flat_corner,$(3))) \
+	SLICE_NETLIST=$(call signoff_netlist,kmb_slice) SLICE_SPEF=$(call signoff_spef,kmb_slice,$(call flat_corner,$(3))) \
+	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(4)/$(3).rpt \
+	$(call run_timing,scripts/flat_timing.tcl,$(4)/$(3).log,$(FLAT_THREADS))
+endef
+
 .PHONY: flat-timing
 flat-timing:
 	$(MAKE) -k $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).pass) || { grep -H -x 'FLAT TIMING [A-Z]*' $(FLAT_LOGS); exit 1; }
@@ -594,11 +640,7 @@ flat-timing:
 $(FLAT)/%.pass: FORCE
 	@mkdir -p $(@D)
 	rm -f $@
-	CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) CHECKS="$(call flat_checks,$*)" \
-	LIBS="$(LIB_$(call flat_corner,$*)) $(SRAM_LIB)" SDC=$(call sdc_file,kmb_top,$(call flat_mode,$*)) \
-	TOP_NETLIST=$(TOP)/6_route.v TOP_SPEF=$(TOP)/6_route.spef SLICE_NETLIST=$(SLICE)/6_route.v SLICE_SPEF=$(SLICE)/6_route.spef \
-	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(FLAT)/$*.rpt \
-	$(call run_timing,scripts/flat_timing.tcl,$(FLAT)/$*.log,$(FLAT_THREADS))
+	$(call flat_run,kmb_top,$(TOP),$*,$(FLAT))
 	grep -x 'FLAT TIMING PASS' $(FLAT)/$*.log > $@
 
 # wire and buffer delay between each port of a revision's top and its register, at SS on the
@@ -776,11 +818,7 @@ eco-flat-timing:
 $(ECO_FLAT)/%.pass: FORCE
 	@mkdir -p $(@D)
 	rm -f $@
-	CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) CHECKS="$(call flat_checks,$*)" \
-	LIBS="$(LIB_$(call flat_corner,$*)) $(SRAM_LIB)" SDC=$(call sdc_file,kmb_top_eco,$(call flat_mode,$*)) \
-	TOP_NETLIST=$(ECO)/6_route.v TOP_SPEF=$(ECO)/6_route.spef SLICE_NETLIST=$(SLICE)/6_route.v SLICE_SPEF=$(SLICE)/6_route.spef \
-	SKEW_LIMIT=$(FLAT_SKEW_LIMIT) REPORT=$(ECO_FLAT)/$*.rpt \
-	$(call run_timing,scripts/flat_timing.tcl,$(ECO_FLAT)/$*.log,$(FLAT_THREADS))
+	$(call flat_run,kmb_top_eco,$(ECO),$*,$(ECO_FLAT))
 	grep -x 'FLAT TIMING PASS' $(ECO_FLAT)/$*.log > $@
 
 # scan shift through every chain of the revision's netlist, whose chains are the base's
