@@ -164,16 +164,19 @@ clocks run at 10 ns. Chain ``j`` of slice ``i`` is on ``scan_in[4i + j]`` and
 scan ports                 level     clock         flip-flops  output
 =========================  ========  ============  ==========  ============
 0 to 31                    slices    ``core_clk``  1,741       inverted
-32, 34, 36 and 38          top       ``core_clk``  1,554       not inverted
-33, 35, 37 and 39          top       ``core_clk``  1,555       inverted
-40                         top       ``reg_clk``   124         not inverted
+32, 34 and 36              top       ``core_clk``  1,554       inverted
+38                         top       ``core_clk``  1,554       not inverted
+33, 35 and 37              top       ``core_clk``  1,555       not inverted
+39                         top       ``core_clk``  1,555       inverted
+40                         top       ``reg_clk``   124         inverted
 =========================  ========  ============  ==========  ============
 
 A bit sent on ``scan_in`` leaves ``scan_out`` after as many ``shift`` cycles
 as the chain has flip-flops, inverted where the table says. A load of the
 longest chain takes 1,741 cycles, 17.4 us at 10 ns. The lengths and
 inversions are those that the scan shift simulation measured on the routed
-netlists of run release3. The ECO revision adds no flip-flop and keeps the
+netlists of run release4. The chains are stitched in the order of the clock
+tree's leaves, so their inversions follow the layout and can change with it. The ECO revision adds no flip-flop and keeps the
 base's chains, and the same run shifted all 41 chains of its netlist with the
 same lengths and inversions.
 
@@ -336,7 +339,8 @@ base, byte for byte, as the manifests of run release3 show.
 Open items
 ==========
 
-All three levels give SIGNOFF PASS in run release3 (Release 1.1 record).
+Run release4 (Release 1.2 record) gives SIGNOFF PASS at the slice and
+SIGNOFF FAIL at both tops on one check, the slew of the scan enable's tree.
 The items below are open.
 
 ==============================================  ==========================================================
@@ -350,8 +354,14 @@ flat timing of port paths                       read in the layout tool's timer,
                                                 ``vox_ready`` reads +8.6 ps there and 79.2 ps at sign-off
 revision budgets                                the sign-off command holds the revision's port delays only
                                                 to 470 ps; the own count holds them to 647 and 588 ps
-hold margin                                     1.2 ps at FF inside the slice, on a port path, 3.8 ps at
-                                                the top and 3.8 ps in flat timing
+scan enable slew                                32 pins of the top's scan enable tree reach 362.8 ps
+                                                against the 320 ps limit at SS in both revisions; the
+                                                enable is held at 0 while the flow repairs slew
+power                                           384.4 mW at TT on the workload, 0.2 mW over release3's
+                                                384.2 mW, which Release 1.2 aimed below
+register port                                   the ``csr_*`` registers stand about 160 um from their
+                                                pins, because the south channel holds no rows
+hold margin                                     10.9 ps at FF inside the slice and 9.1 ps at the top
 crosstalk                                       not timed, because the parasitics carry no coupling; the
                                                 revision's new wires keep the clock nets' double spacing
 hand-off constraints                            each corner's file names a reference register other than

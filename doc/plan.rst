@@ -400,6 +400,18 @@ scan check holds at both levels. A load of the longest chain takes
 An earlier bound of about 1,100 flip-flops a chain is withdrawn, because four
 chains could never hold a slice's flip-flops within it.
 
+Chains are stitched twice. After the first global placement each clock
+domain is cut into upright strips of equal count, one a chain, so that the
+port buffers and the placement see every scan net. Once the clock tree is
+built the chains are stitched again in the order of the tree's leaves, before
+any repair: the leaves are cut into the same number of strips of equal count
+by their centroids, each chain runs north through the west half of its strip
+and south through the east half, and each leaf is walked nearest first. A
+link between two flip-flops on one leaf needs no hold buffer, because both
+registers see the same clock edge. The chains keep their ports and clocks,
+and the clock-tree stage's chain report is the one that the routed netlists
+hold and that the scan shift simulation reads.
+
 Slice ports
 ===========
 
@@ -576,6 +588,16 @@ pins                                               edge   place
 ``csr_*``, ``reg_clk``, ``reg_rst_n``, ``scan_*``  south  in the channel between S5 and S6
 =================================================  =====  ======================================
 
+The register behind each port of these groups is held near its pin by a
+region of the floorplan, found by tracing the port through buffers and
+inverters. The voxel interface's registers stand in a strip 10 um deep along
+the west edge of the band, the link's credit registers join the output bank
+under the kernel-map pins, and the register port's registers stand in a box
+40 um wide and 10 um deep at the mouth of the south channel, whose 12 um
+between the slices' halos hold no rows. ``make port-delays`` reports the wire
+and buffer delay between every port and its register, and the hold buffers'
+part of it, for both revisions.
+
 Timing budgets
 ==============
 
@@ -594,6 +616,40 @@ slice's constraints therefore give its inputs 910 ps of external delay
 skew and 40 ps of derate). The fakeram read of 218 ps and setup of 50 ps come
 from a typical-only view and carry a 10% derate, so paths through the
 memories are estimates.
+
+Margins of the flow
+-------------------
+
+The flow repairs hold on the global route's estimate of the wires at both
+corners, so its hold margins cover the gap between that estimate and the
+sign-off's extraction, measured endpoint by endpoint on the same routed
+database (``make correlation``). Each margin covers the most that the
+sign-off read an endpoint's hold slack below the estimate, among the
+endpoints that the estimate put within 15 ps of the least slack of their
+kind, since those are the ones that the repair leaves at its margin.
+
+=====================  =============  ============  =======================  =======
+paths                  level          margin        largest gap near the     run
+                                                    least slack
+=====================  =============  ============  =======================  =======
+scan-in links          top            10 ps         2.9 ps at the 99th       corr2
+                                                    percentile
+scan-in links          slice          10 ps         6.2 ps                   corr1
+between registers      top            15 ps         11.7 ps                  corr2
+from input ports       top            25 ps         23.4 ps                  corr2
+from input ports       slice          15 ps         13.9 ps                  corr1
+between registers      slice          10 ps         5.2 ps                   corr1
+=====================  =============  ============  =======================  =======
+
+Paths from the input ports start at the reference register of the port
+budgets, elsewhere in the tree, so the error of the estimated clock wires
+does not cancel on them. Slew is repaired to 10% under the Liberty limits at
+the top, since the sign-off read the slew of nets between registers up to
+14 ps above the estimate at the 99th percentile (run corr2), and to the limits
+at the slice. The layout tool's own buffering of nets into and over the
+slices against crosstalk is off: no limit asks for it, the sign-off does not
+time crosstalk, and at the top it had put about 9,800 buffers on the nets at
+global route.
 
 Power
 =====

@@ -70,7 +70,17 @@ rebuild3    596a1a6    kmb_top_eco  timing        +68.2      0           +3.8   
 handoff-t2  767849f    both tops    hand-off      +68.2      0           +3.8   --        --      --                   Hand-off reading
 handoff-t2  767849f    both         flat timing   +59.0      0           +3.8   --        --      --                   Hand-off reading
 handoff-t2  767849f    eco          flat timing   +8.6       0           +3.8   --        --      --                   Hand-off reading
-corr-base   10094f4    all levels   correlation   --         --          --     --        --      --                   Flow and sign-off correlation
+corr1       10094f4    all levels   correlation   --         --          --     --        --      --                   Flow and sign-off correlation
+q1          b7e7b4d    kmb_top      timing        +128.6     0           +6.7   --        --      734.4 x 364.5 um     Release 1.2
+corr2       b7e7b4d    kmb_top      correlation   --         --          --     --        --      --                   Flow and sign-off correlation
+q2          39e6c1d    both levels  slack         +30.2      0           +10.9  --        --      --                   Release 1.2
+release4    39e6c1d    kmb_slice    sign-off      +30.2      0           +10.9  --        0       155.5 x 137.2 um     Release 1.2
+release4    39e6c1d    kmb_top      sign-off      +129.4     0           +9.1   --        0       734.4 x 364.5 um     Release 1.2
+release4    39e6c1d    kmb_top_eco  sign-off      +35.3      0           +9.1   --        0       734.4 x 364.5 um     Release 1.2
+slew1       39e6c1d+   kmb_top      electrical    --         --          --     --        --      734.4 x 364.5 um     Release 1.2
+after4      b2d6a29    both tops    hand-off      +129.4     0           +9.1   --        --      --                   Release 1.2
+after4      b2d6a29    both         flat timing   +76.9      0           +9.1   --        --      --                   Release 1.2
+after4      b2d6a29    eco          flat timing   +43.0      0           +9.1   --        --      --                   Release 1.2
 ==========  =========  ===========  ============  =========  ==========  =====  ========  ======  ===================  ===============================
 
 The records are the Lane trial, First placement, First bench and mutant
@@ -118,6 +128,19 @@ in its DRC check after its timing had finished, so its row gives the timing
 alone. Run handoff-t2 is the hand-off, its check and both flat timings of
 commit 767849f on the databases and sign-off runs of rebuild3.
 
-Run corr-base is ``make correlation`` of commit 10094f4 on the base rebuild of release3 on
+Runs q1 to slew1 led to Release 1.2. Run q1 is the sign-off command's slack,
+electrical and clock checks of the top on the layouts of commit b7e7b4d, and
+corr2 the correlation scripts of commit 10094f4 on those layouts with q1's
+extraction. Run q2 is the slack check of both levels on commit 39e6c1d's
+layouts; its row gives the slice, and the top read +129.4 ps and +9.1 ps.
+Run slew1 is the top of commit 39e6c1d with the scan enable's case analysis
+lifted while slew is repaired (not committed), and the sign-off's electrical
+check alone: one pin over the slew limit. Run after4 is the hand-off, its
+check, both flat timings and the correlation of commit b2d6a29 on the
+databases and sign-off runs of release4. Run release4's ``make signoff``
+exited 1 on the two tops' verdicts; its hand-off step was left out, since
+after4 replaced it.
+
+Run corr1 is ``make correlation`` of commit 10094f4 on the base rebuild of release3 on
 commit 596a1a6, whose slice and top gave release3's sign-off figures and whose revision's
 sign-off stopped after its power check; it times no new layout.

@@ -277,6 +277,29 @@ top) free of its case analysis would let the flow see the scan-enable tree
 that sign-off checks at 317.1 ps. The extraction itself can't be matched by
 a setting of the layout tool, as above.
 
+Margins as set
+==============
+
+The flow's margins were set from a second run, corr2, on the layouts of
+commit b7e7b4d (scan chains by leaf, ports held at their pins), with the
+sign-off's extraction of run q1 and the same scripts. There the gap was
+taken over the endpoints that the estimate put within 15 ps of the least
+slack of their kind: scan-in links 2.9 ps at the 99th percentile (sign-off's
+least 6.7 ps), register paths 11.7 ps, paths from the input ports 23.4 ps.
+The flow therefore keeps 10 ps on scan-in links, takes 15 ps on register
+paths and 25 ps on the input ports at the top, and 15 ps on the slice's
+input ports (specification, Margins of the flow). On those settings run
+release4 read hold at +10.9 ps in the slice and +9.1 ps at both tops. The
+slew margins stayed at 10% and 0%. Release4 failed slew on the top's scan
+enable tree, which no margin reaches because the flow's timer gives the
+held enable no slew (Release 1.2 record).
+
+Run after4 repeated the correlation on run release4's databases and
+sign-off runs. There the flow's extraction read hold at most 1% of
+endpoints more than 4.8 ps above the sign-off in the slice's register paths
+and 13.8 ps at the top's, 2.9 ps on scan-in links and 6.6 ps on the top's
+input ports, in line with the figures above.
+
 Report excerpt
 ==============
 
