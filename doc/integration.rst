@@ -15,7 +15,8 @@ place of the kernel-map pins and in the budgets of the voxel and kernel-map
 interfaces. The ECO revision is made from the base's routed database with
 the clock tree and the slices frozen (Ossa-KMB specification, ECO revision).
 The figures of both revisions come from one whole sign-off run of every
-level, run release3 of the run table; its verdicts are in the Release 1.1
+level, run release4 of the run table, and its hand-off and flat timing from
+run after4 on the same databases; its verdicts are in the Release 1.2
 record.
 
 ========  ======================  ============================  ============================
@@ -23,7 +24,7 @@ revision  kernel-map pins         voxel and kernel-map budgets  figures
 ========  ======================  ============================  ============================
 base      north edge, M5 and M7   470 ps and 470 ps             from the routed database,
                                                                 runs of the run table
-ECO       east edge, M4 and M6    588 ps and 647 ps             run release3
+ECO       east edge, M4 and M6    588 ps and 647 ps             run release4
 ========  ======================  ============================  ============================
 
 Pins
@@ -57,8 +58,8 @@ The 529 ``km_*`` pins move to the upper part of the east edge, on M4 and M6,
 between the link's output bank at the north-east corner and the PLL
 keep-out, at least 20 um clear of the keep-out (above y = 80 um). They keep
 the order that they have on the north edge. Every other pin stays where it
-is in the base. In run release3 they lie from y = 316.2 to 352.9 um, below
-the top of the output bank at 352.9 um.
+is in the base. In run release4 they lie from y = 316.3 to 353.1 um, below
+the top of the output bank's region at 354.5 um.
 
 Clocks
 ======
@@ -72,16 +73,16 @@ synchronizers inside the block.
 clock           ``func``    ``shift``   arrival at the registers,
                                         SS / TT / FF
 ==============  ==========  ==========  ================================
-``core_clk``    1.176 ns    10 ns       492 / 376 / 310 ps
-``reg_clk``     10 ns       10 ns       203 / 142 / 111 ps
+``core_clk``    1.176 ns    10 ns       505 / 387 / 319 ps
+``reg_clk``     10 ns       10 ns       186 / 129 / 99 ps
 ==============  ==========  ==========  ================================
 
 The arrival is that of each clock at the block's registers, counted from its
-pin, as the base's sign-off run release3 reports it. Timing uses 35 ps of setup
+pin, as the base's sign-off run release4 reports it. Timing uses 35 ps of setup
 and 8 ps of hold uncertainty on both clocks and a 5% derate for on-chip
 variation. The specification limits the spread of ``core_clk`` across the
-hierarchy to 100 ps. Flat timing of run release3 measured 65.0 ps at SS,
-49.2 ps at TT and 44.5 ps at FF on both revisions, since the ECO revision
+hierarchy to 100 ps. Flat timing of run after4 measured 35.4 ps at SS,
+36.9 ps at TT and 38.6 ps at FF on both revisions, since the ECO revision
 changes no clock net.
 
 Port budgets
@@ -109,7 +110,7 @@ in ``shift``. ``core_rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches
 only the first stage of its own synchronizer, within one core clock period,
 and has no hold check.
 
-Both revisions meet these budgets in run release3. The sign-off command
+Both revisions meet these budgets in run release4. The sign-off command
 holds the base's; the revision's 588 and 647 ps are held by its own count
 (``make eco-check``), because the specification's 470 ps entries bind those
 ports first in the sign-off configuration.
@@ -228,7 +229,7 @@ signed off with.
 ==================================  ==================  ==================
 figure, typical corner              base                ECO
 ==================================  ==================  ==================
-power on the workload run           384.2 mW            384.2 mW
+power on the workload run           384.4 mW            384.4 mW
 static IR drop at the top, fed      1.22% VDD,          1.22% VDD,
 from the bump array                 1.13% VSS           1.13% VSS
 static IR drop in a slice           0.19% VDD and VSS   the base's
@@ -238,7 +239,7 @@ sum with the array shifted by       1.39% VDD,          the base's grid
 half a pitch, worst of three        1.31% VSS
 ==================================  ==================  ==================
 
-Every figure comes from run release3, the shifted arrays from the
+Every figure comes from run release4, the shifted arrays from the
 analyses on its databases. The slices are frozen, so their own figure
 carries over to the ECO revision. The memories' view power, 40.7 mW a slice
 against the 26 mW that the requirements assume, makes every drop figure
@@ -322,19 +323,19 @@ reads the port paths lower than the figures below.
 ==============  ===================  ===================
 level           setup at SS          hold at FF
 ==============  ===================  ===================
-kmb_slice       39.3 ps (38.0)       0.9 ps (1.2)
-kmb_top         68.2 ps (68.2)       3.8 ps (3.8)
-kmb_top_eco     68.2 ps (68.2)       3.8 ps (3.8)
+kmb_slice       30.0 ps (30.2)       10.9 ps (10.9)
+kmb_top         129.4 ps (129.4)     9.1 ps (9.1)
+kmb_top_eco     33.8 ps (35.3)       9.1 ps (9.1)
 ==============  ===================  ===================
 
-The figures come from run handoff-t2, the check of commit 767849f on the
-release 1.1 databases as run rebuild3 rebuilt them, with the sign-off record
-in brackets. All 16 readings pass. In run release3 the revision's top had
+The figures come from run after4, the check of commit b2d6a29 on the
+databases of run release4, with the sign-off record in brackets. All 16
+readings pass. In run release3 the revision's top had
 read 39.0 ps, on the same path that the sign-off times at 79.2 ps, and
 failed the check (Hand-off reading record).
 
 The slices are frozen, so the ECO revision's slice views are those of the
-base, byte for byte, as the manifests of run release3 show.
+base, byte for byte, as the manifests of run after4 show.
 
 Open items
 ==========
@@ -350,8 +351,9 @@ request server's credit counter                 the block bench does not catch i
                                                 bench does, with requests queued for servers that start
                                                 late, which the block never does
 flat timing of port paths                       read in the layout tool's timer, which counts them from
-                                                the reference register's early arrival: the revision's
-                                                ``vox_ready`` reads +8.6 ps there and 79.2 ps at sign-off
+                                                the reference register's early arrival: in run rebuild3
+                                                the revision's ``vox_ready`` read +8.6 ps there and
+                                                79.2 ps at sign-off
 revision budgets                                the sign-off command holds the revision's port delays only
                                                 to 470 ps; the own count holds them to 647 and 588 ps
 scan enable slew                                32 pins of the top's scan enable tree reach 362.8 ps
