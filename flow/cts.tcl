@@ -92,7 +92,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
-repair_design -slew_margin $slew_margin
+repair_slew
 repair_timing -setup
 repair_hold
 detailed_placement

@@ -66,6 +66,13 @@ set max_fanout 24
 # between registers up to 14 ps above the global route's estimate at the 99th percentile and
 # 58 ps at most, where the limit is about 320 ps (run corr2).
 set slew_margin 10
+# Sign-off read the scan enable's tree at the top up to 362.8 ps against the 320 ps limit
+# (run release4), since the timer gives the held enable no slew while repair runs.
+set slew_free_ports {scan_en scan_mode}
+# The south pins reach the first rows at the band through about 150 um of channel, in which
+# sign-off read scan_in[19] at 342.6 ps against the 320 ps limit (run slew1): its wire ran
+# among the other port wires and carried 33 fF from the one input driver.
+set spaced_input_ports {csr_* scan_* reg_rst_n}
 set place_density 0.5
 set routing_layers M2-M7
 set clock_routing_layers M4-M7

@@ -13,4 +13,6 @@ set eco_setup_margin 30
 # Clock nets whose wiring comes this close (um) to the pins of a net to route are held as obstructions
 # at their non-default rule's spacing. The finishing check fails the stage if a new wire still lands
 # inside that spacing.
-set eco_clock_reach 5.0
+# At 5 um, on the layout with the scan enable's tree repaired (run slew1), a new wire landed
+# inside a clock rule's spacing.
+set eco_clock_reach 10.0

@@ -18,7 +18,7 @@ global_placement -incremental -density $place_density
 # so a fanout bound makes repair build it a tree.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design -slew_margin $slew_margin
+repair_slew
 detailed_placement
 
 # timing repair with ideal clocks at the slow corner

@@ -9,6 +9,20 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
+# Inputs whose pins stand where no rows are, such as the south channel's, reach their first
+# cell through long wires beside each other, so these nets keep twice the spacing, which halves
+# the coupling that slowed their edges.
+if { [info exists spaced_input_ports] } {
+  create_ndr -name input_spacing -spacing *2
+  set spaced 0
+  foreach port [get_ports $spaced_input_ports] {
+    if { [get_property $port direction] ne "input" } { continue }
+    assign_ndr -ndr input_spacing -net [get_full_name [get_nets -of_objects $port]]
+    incr spaced
+  }
+  puts "$spaced input nets at twice the spacing"
+}
+
 # global route
 foreach { layer adjustment } $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -21,7 +35,7 @@ foreach corner $::env(CORNERS) {
   puts [format "global route %s setup %.1f ps hold %.1f ps" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_slew
 repair_timing -setup
 repair_hold
 detailed_placement

@@ -90,3 +90,17 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $::port_hold_margin
   unset_path_exceptions -hold -from $starts
 }
+
+# The constraints hold the scan enable at 0, which leaves its tree without slews in the
+# timer, so repair would not see that tree's slew while sign-off checks it. Where a level
+# names such ports, their case analysis is lifted while slew is repaired.
+proc repair_slew {} {
+  if { ![info exists ::slew_free_ports] } {
+    repair_design -slew_margin $::slew_margin
+    return
+  }
+  set ports [get_ports $::slew_free_ports]
+  unset_case_analysis $ports
+  repair_design -slew_margin $::slew_margin
+  set_case_analysis 0 $ports
+}
