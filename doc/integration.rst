@@ -15,16 +15,15 @@ place of the kernel-map pins and in the budgets of the voxel and kernel-map
 interfaces. The ECO revision is made from the base's routed database with
 the clock tree and the slices frozen (Ossa-KMB specification, ECO revision).
 The figures of both revisions come from one whole sign-off run of every
-level, run release4 of the run table, and its hand-off and flat timing from
-run after4 on the same databases; its verdicts are in the Release 1.2
-record.
+level, run release5 of the run table, with its hand-off and flat timing;
+its verdicts are in the Release 1.2 record.
 
 ========  ======================  ============================  ============================
 revision  kernel-map pins         voxel and kernel-map budgets  figures
 ========  ======================  ============================  ============================
 base      north edge, M5 and M7   470 ps and 470 ps             from the routed database,
                                                                 runs of the run table
-ECO       east edge, M4 and M6    588 ps and 647 ps             run release4
+ECO       east edge, M4 and M6    588 ps and 647 ps             run release5
 ========  ======================  ============================  ============================
 
 Pins
@@ -58,7 +57,7 @@ The 529 ``km_*`` pins move to the upper part of the east edge, on M4 and M6,
 between the link's output bank at the north-east corner and the PLL
 keep-out, at least 20 um clear of the keep-out (above y = 80 um). They keep
 the order that they have on the north edge. Every other pin stays where it
-is in the base. In run release4 they lie from y = 316.3 to 353.1 um, below
+is in the base. In run release5 they lie from y = 316.3 to 353.1 um, below
 the top of the output bank's region at 354.5 um.
 
 Clocks
@@ -73,17 +72,17 @@ synchronizers inside the block.
 clock           ``func``    ``shift``   arrival at the registers,
                                         SS / TT / FF
 ==============  ==========  ==========  ================================
-``core_clk``    1.176 ns    10 ns       505 / 387 / 319 ps
-``reg_clk``     10 ns       10 ns       186 / 129 / 99 ps
+``core_clk``    1.176 ns    10 ns       476 / 362 / 297 ps
+``reg_clk``     10 ns       10 ns       163 / 118 / 95 ps
 ==============  ==========  ==========  ================================
 
 The arrival is that of each clock at the block's registers, counted from its
-pin, as the base's sign-off run release4 reports it. Timing uses 35 ps of setup
+pin, as the base's sign-off run release5 reports it. Timing uses 35 ps of setup
 and 8 ps of hold uncertainty on both clocks and a 5% derate for on-chip
 variation. The specification limits the spread of ``core_clk`` across the
-hierarchy to 100 ps. Flat timing of run after4 measured 35.4 ps at SS,
-36.9 ps at TT and 38.6 ps at FF on both revisions, since the ECO revision
-changes no clock net.
+hierarchy to 100 ps. Flat timing of run release5 measured 56.8 ps at SS,
+54.8 ps at TT and 53.5 ps at FF in the base, and 54.9 ps at TT in the ECO
+revision, whose clock nets are the base's.
 
 Port budgets
 ============
@@ -110,7 +109,7 @@ in ``shift``. ``core_rst_n`` and ``reg_rst_n`` are asynchronous. Each reaches
 only the first stage of its own synchronizer, within one core clock period,
 and has no hold check.
 
-Both revisions meet these budgets in run release4. The sign-off command
+Both revisions meet these budgets in run release5. The sign-off command
 holds the base's; the revision's 588 and 647 ps are held by its own count
 (``make eco-check``), because the specification's 470 ps entries bind those
 ports first in the sign-off configuration.
@@ -176,7 +175,7 @@ A bit sent on ``scan_in`` leaves ``scan_out`` after as many ``shift`` cycles
 as the chain has flip-flops, inverted where the table says. A load of the
 longest chain takes 1,741 cycles, 17.4 us at 10 ns. The lengths and
 inversions are those that the scan shift simulation measured on the routed
-netlists of run release4. The chains are stitched in the order of the clock
+netlists of run release5. The chains are stitched in the order of the clock
 tree's leaves, so their inversions follow the layout and can change with it. The ECO revision adds no flip-flop and keeps the
 base's chains, and the same run shifted all 41 chains of its netlist with the
 same lengths and inversions.
@@ -229,7 +228,7 @@ signed off with.
 ==================================  ==================  ==================
 figure, typical corner              base                ECO
 ==================================  ==================  ==================
-power on the workload run           384.4 mW            384.4 mW
+power on the workload run           384.31 mW           384.35 mW
 static IR drop at the top, fed      1.22% VDD,          1.22% VDD,
 from the bump array                 1.13% VSS           1.13% VSS
 static IR drop in a slice           0.19% VDD and VSS   the base's
@@ -239,7 +238,7 @@ sum with the array shifted by       1.39% VDD,          the base's grid
 half a pitch, worst of three        1.31% VSS
 ==================================  ==================  ==================
 
-Every figure comes from run release4, the shifted arrays from the
+Every figure comes from run release5, the shifted arrays from the
 analyses on its databases. The slices are frozen, so their own figure
 carries over to the ECO revision. The memories' view power, 40.7 mW a slice
 against the 26 mW that the requirements assume, makes every drop figure
@@ -324,25 +323,23 @@ reads the port paths lower than the figures below.
 level           setup at SS          hold at FF
 ==============  ===================  ===================
 kmb_slice       30.0 ps (30.2)       10.9 ps (10.9)
-kmb_top         129.4 ps (129.4)     9.1 ps (9.1)
-kmb_top_eco     33.8 ps (35.3)       9.1 ps (9.1)
+kmb_top         141.7 ps (141.7)     8.1 ps (8.1)
+kmb_top_eco     72.0 ps (69.4)       8.1 ps (8.1)
 ==============  ===================  ===================
 
-The figures come from run after4, the check of commit b2d6a29 on the
-databases of run release4, with the sign-off record in brackets. All 16
-readings pass. In run release3 the revision's top had
+The figures come from run release5's ``make handoff``, with the sign-off
+record in brackets. All 16 readings pass. In run release3 the revision's top had
 read 39.0 ps, on the same path that the sign-off times at 79.2 ps, and
 failed the check (Hand-off reading record).
 
 The slices are frozen, so the ECO revision's slice views are those of the
-base, byte for byte, as the manifests of run after4 show.
+base, byte for byte, as the manifests of run release5 show.
 
 Open items
 ==========
 
-Run release4 (Release 1.2 record) gives SIGNOFF PASS at the slice and
-SIGNOFF FAIL at both tops on one check, the slew of the scan enable's tree.
-The items below are open.
+Run release5 (Release 1.2 record) gives SIGNOFF PASS at the slice and at
+both tops. The items below are open.
 
 ==============================================  ==========================================================
 item                                            state
@@ -356,14 +353,14 @@ flat timing of port paths                       read in the layout tool's timer,
                                                 79.2 ps at sign-off
 revision budgets                                the sign-off command holds the revision's port delays only
                                                 to 470 ps; the own count holds them to 647 and 588 ps
-scan enable slew                                32 pins of the top's scan enable tree reach 362.8 ps
-                                                against the 320 ps limit at SS in both revisions; the
-                                                enable is held at 0 while the flow repairs slew
-power                                           384.4 mW at TT on the workload, 0.2 mW over release3's
-                                                384.2 mW, which Release 1.2 aimed below
+power                                           384.31 mW at TT on the workload, 0.14 mW over
+                                                release3's 384.17 mW, which Release 1.2 aimed below
+south input wires                               the 86 inputs in the south channel keep twice the
+                                                spacing by a routing rule, which the sign-off's
+                                                routing check holds to the LEF's spacing only
 register port                                   the ``csr_*`` registers stand about 160 um from their
                                                 pins, because the south channel holds no rows
-hold margin                                     10.9 ps at FF inside the slice and 9.1 ps at the top
+hold margin                                     10.9 ps at FF inside the slice and 8.1 ps at the top
 crosstalk                                       not timed, because the parasitics carry no coupling; the
                                                 revision's new wires keep the clock nets' double spacing
 hand-off constraints                            each corner's file names a reference register other than

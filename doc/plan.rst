@@ -598,6 +598,15 @@ between the slices' halos hold no rows. ``make port-delays`` reports the wire
 and buffer delay between every port and its register, and the hold buffers'
 part of it, for both revisions.
 
+The south group's inputs reach their first cells at the band through about
+150 um of that channel, each from the one input driver that the constraints
+give it, among the other port wires. These 86 nets keep twice the layers'
+spacing, which halves their coupling: ``scan_in[19]`` carried 33.1 fF and
+the sign-off read its first cell at 342.6 ps against the 320 ps limit (run
+slew1); at twice the spacing it carries 19.3 fF, and the south inputs read
+201.8 ps at most at the flow's extraction (run slew2), where the sign-off's
+electrical check passes.
+
 Timing budgets
 ==============
 
@@ -644,12 +653,18 @@ between registers      slice          10 ps         5.2 ps                   cor
 Paths from the input ports start at the reference register of the port
 budgets, elsewhere in the tree, so the error of the estimated clock wires
 does not cancel on them. Slew is repaired to 10% under the Liberty limits at
-the top, since the sign-off read the slew of nets between registers up to
-14 ps above the estimate at the 99th percentile (run corr2), and to the limits
-at the slice. The layout tool's own buffering of nets into and over the
-slices against crosstalk is off: no limit asks for it, the sign-off does not
-time crosstalk, and at the top it had put about 9,800 buffers on the nets at
-global route.
+the top, since the sign-off read the slew of nets between registers up to 14
+ps above the estimate at the 99th percentile (run corr2), and to the limits
+at the slice. The constraints hold the scan enable constant in each mode, at
+0 in the functional mode that the flow repairs in, and the layout tool's
+timer gives a net held constant no slew, so slew repair lifts that case
+analysis while it runs at the top (``scan_en`` and ``scan_mode``): held, the
+enable's buffer tree went unrepaired and the sign-off read 32 of its pins at
+up to 362.8 ps (run release4). The slice's tree read 317.1 ps of 320 ps (run
+corr1) and passed without it. The layout tool's own buffering of nets into
+and over the slices against crosstalk is off: no limit asks for it, the
+sign-off does not time crosstalk, and at the top it had put about 9,800
+buffers on the nets at global route.
 
 Power
 =====

@@ -81,6 +81,16 @@ slew1       39e6c1d+   kmb_top      electrical    --         --          --     
 after4      b2d6a29    both tops    hand-off      +129.4     0           +9.1   --        --      --                   Release 1.2
 after4      b2d6a29    both         flat timing   +76.9      0           +9.1   --        --      --                   Release 1.2
 after4      b2d6a29    eco          flat timing   +43.0      0           +9.1   --        --      --                   Release 1.2
+slew2       5902918    kmb_top      route         +130.0     0           +7.6   --        0       734.4 x 364.5 um     Release 1.2
+slew2       5902918    both tops    electrical    --         --          --     --        --      734.4 x 364.5 um     Release 1.2
+pwr0        5902918+   kmb_slice    power probe   +29.5      --          --     --        --      155.5 x 137.2 um     Release 1.2
+pwr1        5902918+   kmb_top      route         +156.1     0           +5.7   --        0       734.4 x 364.5 um     Release 1.2
+release5    5902918    kmb_slice    sign-off      +30.2      0           +10.9  --        0       155.5 x 137.2 um     Release 1.2
+release5    5902918    kmb_top      sign-off      +141.7     0           +8.1   --        0       734.4 x 364.5 um     Release 1.2
+release5    5902918    kmb_top_eco  sign-off      +69.4      0           +8.1   --        0       734.4 x 364.5 um     Release 1.2
+release5    5902918    both tops    hand-off      +141.7     0           +8.1   --        --      --                   Release 1.2
+release5    5902918    both         flat timing   +76.9      0           +8.2   --        --      --                   Release 1.2
+release5    5902918    eco          flat timing   +76.9      0           +8.2   --        --      --                   Release 1.2
 ==========  =========  ===========  ============  =========  ==========  =====  ========  ======  ===================  ===============================
 
 The records are the Lane trial, First placement, First bench and mutant
@@ -140,6 +150,20 @@ check, both flat timings and the correlation of commit b2d6a29 on the
 databases and sign-off runs of release4. Run release4's ``make signoff``
 exited 1 on the two tops' verdicts; its hand-off step was left out, since
 after4 replaced it.
+
+Runs slew2 to release5 closed Release 1.2. Run slew2 is the top and the
+revision built from commit 5902918, with the sign-off command's electrical
+and power checks of the top and its electrical check of the revision; its
+layouts are the same files as release5's. Run pwr0 is a session on the
+slice's tree database of a trial build (commit 5902918's flow with the
+slice's enable also lifted during slew repair, not committed) that gave the
+slice's spare setup slack to power: the layout tool's power estimate of the
+slice's logic fell from 13.29 to 13.27 mW, and the row's figure is the
+session's setup before it. Run pwr1 is the top of commit 5902918 with the
+layout tool pricing the registers' clock pins at placement (not committed),
+and the sign-off's power check alone: 9.47 mW of own power. Run release5 is
+one ``make signoff`` and ``make handoff`` on a clean clone of commit
+5902918.
 
 Run corr1 is ``make correlation`` of commit 10094f4 on the base rebuild of release3 on
 commit 596a1a6, whose slice and top gave release3's sign-off figures and whose revision's

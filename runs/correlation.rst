@@ -300,6 +300,15 @@ endpoints more than 4.8 ps above the sign-off in the slice's register paths
 and 13.8 ps at the top's, 2.9 ps on scan-in links and 6.6 ps on the top's
 input ports, in line with the figures above.
 
+Run release5 repeated it in ``make signoff`` on commit 5902918's layouts,
+whose top places its scan enable tree and spaces its south input wires.
+The flow's extraction read hold at most 1% of endpoints more than 4.8 ps
+above the sign-off in the slice's register paths and 9.6 ps at the top's,
+3.1 ps on scan-in links and 4.4 ps on the top's input ports, and the
+slew of the top's input port nets up to 47.6 ps below the sign-off's at
+the worst 1% (51.9 ps at most). Release5 met hold at +10.9 ps in the slice and +8.1 ps
+at both tops.
+
 Report excerpt
 ==============
 
