@@ -118,7 +118,7 @@ Resets
 ======
 
 ``core_rst_n`` and ``reg_rst_n`` are active low, and each is synchronized
-inside the block in its own clock domain. Two rules concern the SoC beyond
+inside the block in its own clock domain. Three rules concern the SoC beyond
 the block's ports:
 
 * The accelerator's link receiver must be reset with ``core_rst_n``. A core
@@ -127,6 +127,11 @@ the block's ports:
 * ``core_rst_n`` must be held low for at least three ``core_clk`` periods
   (3.53 ns). The receiver samples the same reset through its own
   synchronizer, and the credits stay in step only when both sides see it.
+* ``reg_rst_n`` must be low at two or more rising edges of ``reg_clk``,
+  which a pulse longer than two ``reg_clk`` periods (20 ns) ensures. After a
+  one-edge pulse the register port can still raise the acknowledge of the
+  abandoned access, and a requester reset by the same pulse would take it as
+  the answer to its next request.
 
 What a reset of one domain alone does, when the voxel stream is taken again
 after a core reset, and what becomes of a register access that meets a reset

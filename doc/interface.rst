@@ -39,7 +39,7 @@ port             dir  width  edge    clock       description
 
 Every input goes straight to a register, and every output comes straight
 from one, so a port's timing is that of one flip-flop and its wire. In the
-``func`` mode ``scan_en`` and ``scan_mode`` are 0.
+``func`` mode ``scan_en`` and ``scan_mode`` are 0, and ``scan_in`` is ignored.
 
 Voxel stream
 ============
@@ -53,7 +53,9 @@ and after a core reset until the clear that follows it is complete. It may
 also fall for back-pressure while a layer is inserted. Because ``vox_ready``
 comes from a register, a beat can still be taken in the cycle right after the
 ``vox_last`` beat. That beat is held in the intake and opens the next layer
-once the clear is complete.
+once the clear is complete. After a layer, ``vox_ready`` rises 266 cycles
+after the edge at which ``km_done`` rises, unless a beat held in the intake
+carries ``vox_last``.
 
 Voxels arrive in Morton order of their scaled coordinates. Beats that break
 the order, repeat a voxel, carry another tag or are misaligned are dropped
@@ -147,19 +149,32 @@ offers the first voxel of a layer that needs the new value.
 A write that meets a layer in progress takes effect as the register table
 says. A read of a counter returns its value in the core cycle in which the
 request is seen, and a counter incremented in that same cycle shows the
-value before the increment.
+value before the increment. ``BEATS`` counts a beat at the second rising edge
+of ``core_clk`` after the edge that transfers it, a beat held in the intake
+included. ``ENTRIES`` counts an entry at the second edge after the edge that
+puts it on its lane. ``LAYERS`` and ``LAYER_VOXELS`` change at the edge that
+ends the cycle in which ``km_done`` is high. Every other count of a layer is
+made before the layer's first entry, or before its ``km_done`` when it has
+none.
+
+While the core is ready for accesses, a read is carried out in the core
+cycle that ends at the fourth rising edge of ``core_clk`` after the second
+rising edge of ``reg_clk`` at which ``csr_req`` is high. For a request that
+is high at edge L + 5 of a register reset (see Resets), edge L + 6 takes the
+place of that second edge.
 
 Registers
 ---------
 
-All registers are 32 bits. Counters count up, wrap at 2^32, and are cleared by
-a core reset and by writing ``CONTROL``.
+All registers are 32 bits. Counters count up, wrap at 2^32, and are cleared,
+together with ``LAYER_VOXELS``, by a core reset and by a ``CONTROL`` write with
+bit 0 set.
 
 =======  ===================  ====  =========  ==================================================
 address  name                 type  reset      description
 =======  ===================  ====  =========  ==================================================
 0x00     ``ID``               RO    4B4D4201   block identifier
-0x01     ``CONTROL``          WO    0          bit 0: clear every counter
+0x01     ``CONTROL``          WO    0          reads 0, bit 0 of a write clears every counter
 0x02     ``STATUS``           RO    see below  phase and layer state
 0x03     ``LANES``            RO    LANES      lookup lanes a slice
 0x04     ``STRIDE``           RW    0          bits 2t+1:2t: shift code of tag t
@@ -185,14 +200,20 @@ address  name                 type  reset      description
 bits   field
 =====  ==========================================================
 1:0    phase: 0 insert, 1 drain, 2 walk, 3 clear
-2      a layer is open (its first beat has been taken)
+2      a layer is open, from its first beat until its clear is complete
 7:4    the layer's tag
 9:8    the layer's shift
 =====  ==========================================================
 
-A ``STRIDE`` write takes effect at the next layer's first beat. A ``CONTROL``
-write in the cycle in which a counter would count leaves that counter at
-zero.
+Bits 31:10 read 0. Bits 7:4 and 9:8 are free while bit 2 is 0. The phase is
+0 until after the layer's ``vox_last`` beat, becomes 1 and then 2 before the
+layer's first entry, and is 3 from the edge that ends the ``km_done`` cycle
+until two edges before ``vox_ready`` rises.
+
+A ``STRIDE`` write takes effect at the next layer to open. A layer opened by a
+beat held in the intake takes the value in force when the clear is complete.
+A ``CONTROL`` write with bit 0 set in the cycle in which a counter would count
+leaves that counter at zero.
 
 Metal revisions
 ---------------
@@ -228,17 +249,13 @@ bits   field
 
 The other bits of ``STATUS`` are as above. Bit 3 is 1 when some lane's credit
 counter (see Kernel map) is at zero in the core cycle in which the read is
-carried out, and 0 when every lane holds at least one credit in that cycle.
-The word read in that cycle then stays as it is while the acknowledge crosses
-to the register port, however the credits change. A credit that
-``km_credit[i]`` brings at a rising edge of ``core_clk`` is counted at the
-next edge, and an entry is counted at the edge that puts it on the lane. A
-lane that has sent 8 entries with no credit returned therefore sets the bit
-until a credit is counted.
-
-While the core is ready for accesses, a read is carried out in the core
-cycle that ends at the fourth rising edge of ``core_clk`` after the second
-rising edge of ``reg_clk`` at which ``csr_req`` is high.
+carried out (see Access and reset), and 0 when every lane holds at least one
+credit in that cycle. The word read in that cycle then stays as it is while
+the acknowledge crosses to the register port, however the credits change. A
+credit that ``km_credit[i]`` brings at a rising edge of ``core_clk`` is
+counted at the next edge, and an entry is counted at the edge that puts it on
+the lane. A lane that has sent 8 entries with no credit returned therefore
+sets the bit until a credit is counted.
 
 Every credit counter returns to 8 with a core reset, so bit 3 reads 0 after
 every core reset until entries are sent. A read that meets a core reset
@@ -260,13 +277,13 @@ The table counts rising edges of the domain's own clock from edge 1, the
 first at which the input is low. Edge L is the last at which it is low, so
 L is 1 for a pulse that one edge samples.
 
-==============================================  ================  ==================
-event                                           ``core_rst_n``    ``reg_rst_n``
-==============================================  ================  ==================
-outputs at their reset values                   after edge 3      after edge 3
-first edge at which the domain runs again       edge L + 7        edge L + 6
-least time in reset, at L = 1                   5 cycles          4 cycles
-==============================================  ================  ==================
+==============================================  ==================  ==================
+event                                           ``core_rst_n``      ``reg_rst_n``
+==============================================  ==================  ==================
+outputs at their reset values                   after edge 3        after edge 3
+first edge at which the domain runs again       edge L + 7          edge L + 6
+least time in reset                             5 cycles, at L = 1  5 cycles, at L = 2
+==============================================  ==================  ==================
 
 The outputs are ``vox_ready``, ``km_valid`` and ``km_done`` in the core
 domain and ``csr_ack`` in the register domain. A ``km_credit`` pulse at any
@@ -288,8 +305,8 @@ which are in the core domain, and the voxel stream and link unchanged.
 The accelerator's link receiver must be reset with ``core_rst_n``. It samples
 that input through its own synchronizer, and both sides must see the same
 reset for the credits to stay in step. ``core_rst_n`` must therefore be held
-low for at least three ``core_clk`` periods. ``reg_rst_n`` has no minimum
-width.
+low for at least three ``core_clk`` periods. ``reg_rst_n`` must be low at two
+or more rising edges of ``reg_clk``.
 
 Shared resources
 ================

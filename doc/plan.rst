@@ -122,11 +122,12 @@ holds the phase for all slices. ``STATUS`` shows it.
 Insert
 ------
 
-The first beat accepted on the voxel stream after a clear opens a layer, and
-its tag and the stride of that tag are latched for the layer. ``STRIDE`` may
-be written at any time, and a write takes effect at the next layer. Every
-beat of the layer passes the intake checks in this order, and the first that
-fails drops it:
+The first beat that the intake passes after a clear opens a layer, and its
+tag and the stride of that tag are latched for the layer. ``STRIDE`` may be
+written at any time, and a write takes effect at the next layer to open. A
+layer opened by a beat held in the intake takes the value in force when the
+clear is complete. Every beat of the layer passes the intake checks in this
+order, and the first that fails drops it:
 
 #. tag: the beat's tag differs from the layer's tag;
 #. align: a coordinate is not a multiple of the stride;
@@ -142,8 +143,8 @@ Each slice keeps the entry of its open coarse block in registers, and writes
 it through to its way when the block takes its entry and whenever a brick is
 added, so the table never holds a stale copy. When a voxel belongs to another
 block, the slice reads both ways at the new key's sets, at least one cycle
-after the last write. A block change costs three cycles, and five with a
-displacement step. The block takes
+after the last write. A block change adds up to three cycles to the slice's
+one cycle a voxel, and up to five with a displacement step. The block takes
 way 0 if its entry there is free, else way 1 if free. If both are taken, one
 displacement step follows: the occupant of way 0 moves to its set in way 1 if
 that entry is free, and the new block takes its place in way 0. Otherwise the
@@ -198,9 +199,10 @@ Drain
 -----
 
 Every beat that carries ``vox_last`` enters the reorder buffer as a layer-end
-mark, whether or not the voxel is dropped. The intake accepts no beat after
-it. When the mark retires, every slice empties its number queue, writes its
-open row, and reports itself drained. The walk
+mark, whether or not the voxel is dropped. The intake passes no beat after
+it until the clear is complete, and holds the beat taken in the cycle after
+it, if any, for the next layer. When the mark retires, every slice empties
+its number queue, writes its open row, and reports itself drained. The walk
 starts in no slice before all eight have drained.
 
 Walk
@@ -227,7 +229,8 @@ A lookup is served from one of three places:
 
 The lanes take the 27 lookups of a voxel in order, ``LANES`` a cycle. With
 three lanes a slice emits one entry a cycle, so on cache hits the block
-sustains eight voxels every nine cycles.
+sustains eight voxels every nine cycles. With two lanes a slice walks a voxel
+in 14 cycles on hits.
 
 The row cache holds 16 rows with their tags (key, brick and row position). It
 is invalidated when a walk starts and by the clear. A fill replaces the
@@ -353,9 +356,13 @@ the access out.
 
 A register reset alone clears the handshake and leaves the configuration
 registers unchanged. An access that it interrupts is abandoned. A write that
-the core had already carried out stays done. The register domain stays in
-reset for at least four ``reg_clk`` cycles, long enough for the core to drop
-the acknowledge of the abandoned access before the port can start the next.
+the core had already carried out stays done. ``reg_rst_n`` must be low at two
+or more edges, because after a one-edge pulse the port can still raise the
+abandoned access's acknowledge at the second edge, before its synchronized
+reset acts, and a requester reset by the same pulse would take it as the
+answer to its next request. The register domain then stays in reset for at
+least five ``reg_clk`` cycles, long enough for the core to drop the
+acknowledge of the abandoned access before the port can start the next.
 
 Clocks and modes
 ================

@@ -12,9 +12,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ==============  ===========  ==================================================================  ============
  
  In ``registers`` a ``CONTROL`` write must clear registers 0x08 to 0x14.
-@@ -242,6 +244,36 @@
- not say whether a held beat latches the stride when it is taken or when it
- opens the layer.
+@@ -244,6 +246,36 @@
+ new stride, and the interface's rule for that case (a held beat takes the
+ value in force when the clear is complete) is not exercised.
  
 +Credit stall
 +============
