@@ -53,9 +53,10 @@ and after a core reset until the clear that follows it is complete. It may
 also fall for back-pressure while a layer is inserted. Because ``vox_ready``
 comes from a register, a beat can still be taken in the cycle right after the
 ``vox_last`` beat. That beat is held in the intake and opens the next layer
-once the clear is complete. After a layer, ``vox_ready`` rises 266 cycles
-after the edge at which ``km_done`` rises, unless a beat held in the intake
-carries ``vox_last``.
+once the clear is complete. After a layer, unless a beat held in the intake
+carries ``vox_last``, ``vox_ready`` rises 265 cycles after the edge at which
+``km_done`` rises, and the 266th edge after that edge is the first that can
+transfer a beat.
 
 Voxels arrive in Morton order of their scaled coordinates. Beats that break
 the order, repeat a voxel, carry another tag or are misaligned are dropped
